@@ -1,0 +1,34 @@
+// Simulation model of the 128 x 64 two-port macro, with the pins of its LEF and Liberty views.
+// The kit's own model has other pins. Read data holds while ren_in is low; a read of the word
+// being written returns unknown data, because the macro does not define it.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:127];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+{
+  "top": "bag_port",
+  "files": [
+    "rtl/bag_pkg.sv",
+    "rtl/bag_sync.sv",
+    "rtl/bag_clock_gate.sv",
+    "rtl/bag_sram_2p128x64.sv",
+    "rtl/bag_ingress.sv",
+    "rtl/bag_packer.sv",
+    "rtl/bag_buffer.sv",
+    "rtl/bag_crc32.sv",
+    "rtl/bag_framer.sv",
+    "rtl/bag_ring_node.sv",
+    "rtl/bag_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_reset_in",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_reset_in",
+      "active": "high",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "bag_tb",
+    "instance": "dut.u_port0",
+    "files": [
+      "rtl/bag_reset_sync.sv",
+      "rtl/bag_schedule.sv",
+      "rtl/bag_slot_timer.sv",
+      "rtl/bag_slot_bcast.sv",
+      "rtl/bag_counters.sv",
+      "rtl/bag_ring_master.sv",
+      "rtl/bag_top.sv",
+      "models/fakeregfile_128x64.sv",
+      "model/bag_model.sv",
+      "tb/bag_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bag_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bag_port/floorplan.tcl",
+    "sdc": [
+      "constraints/bag_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,190 @@
+Shangqiu-BAG specification
+==========================
+
+Shangqiu-BAG is the eight-port burst aggregator of the optical-circuit fabric line card. Each of its eight
+ports takes one 512-bit AXI4-Stream word per cycle, sorts the packets into one circular region per
+destination of a 256-word burst buffer, and sends the oldest sealed burst of a destination as a framed
+sequence of words when the rotating schedule opens a slot for that destination. The line card carries four
+of these blocks, for 32 ports of 400GbE. We build it in ASAP7 at 1.0625 GHz (941.18 ps, the 106.25 Gb/s
+optical lane rate divided by 100), so each port moves 512 bits x 1.0625 GHz = 544 Gb/s in each direction.
+
+The pins, registers, frame formats and cycle-level behaviour are given in the Shangqiu-BAG interface
+document. This document describes how the block is built to meet it.
+
+Structure
+---------
+
+The block is built in two levels. ``bag_port`` is hardened once and placed eight times, as ``u_port0`` to
+``u_port7``. ``bag_top`` holds the shared logic in a central spine and the eight partitions.
+
+========================= ========================================================================================
+Unit                      Function
+========================= ========================================================================================
+``bag_ingress``           two-beat input buffer with registered ``tready``, zeroes bytes whose ``tkeep`` is low,
+                          and precomputes the word count and destination checks of a first beat
+``bag_packer``            per-destination regions, admission, the seal decision, sealed-burst queues, write register
+``bag_buffer``            256 x 512 burst buffer on 16 macros in two banks, and the 256 x 7 tag array in flops
+``bag_framer``            slot drain: header, payload, padding and CRC, with the CRC pipeline (``bag_crc32``)
+``bag_ring_node``         register access on the internal ring, crossing to the core domain
+``bag_schedule``          64-entry rotating schedule, a valid bit and a destination per port and entry
+``bag_slot_timer``        slot and guard counts, aligned by ``ts_sync``
+``bag_slot_bcast``        one per column: registers that give both ports of a column the slot and the core reset
+``bag_counters``          per-port pad-word and early-close counters
+``bag_ring_master``       the block's ring station, the internal ring and the top's registers
+========================= ========================================================================================
+
+The wrappers ``bag_sram_2p128x64`` (macro), ``bag_clock_gate`` (``ICGx1_ASAP7_75t_L``), ``bag_sync`` (two-flop
+synchronizer) and ``bag_reset_sync`` keep every kit cell out of the functional RTL.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``NUM_DEST`` sets the destination queues per port. The plan is 8 and 6 to 10 is accepted. A region holds
+``R = floor(256 / NUM_DEST)`` words, 32 at 8. The slot payload ``P`` accepts ``ceil(R/2)`` to ``R`` words, so any
+two consecutive sealed bursts hold more than ``P`` words between them, and a region holds at most three sealed
+bursts. The queue of sealed bursts is three deep for that reason. The queue can still fill when packets are
+dropped after an early close (a bad packet seals a burst and then leaves no words behind), so a full queue holds
+back a packet that would need a seal, in the same way as a full region.
+
+Packer and the seal loop
+------------------------
+
+For every destination the packer keeps the open burst (first word, length, packet count), the three-entry queue
+of sealed bursts and the count of used words. These are about 90 flops per destination. On the first beat of a
+packet it decides in one cycle whether the packet fits and whether the open burst must be sealed first, and it
+updates that destination's state. Back-to-back one-word packets to one destination must see each other's
+update, so this read-modify-write is the block's one single-cycle loop. We keep it short by precomputing in the
+input buffer the word count, a one-hot destination and the range checks, and by computing every destination's
+next state in parallel from its own registers.
+
+Admitted packets are written word by word through the write register, one cycle after the packer takes the
+beat. A packet is committed to the open burst only at its last beat, so a length error simply returns its
+reserved words.
+
+Burst buffer and memory change
+------------------------------
+
+The original plan used four two-port 256x128 macros per port. That shape is withdrawn, and each port now has
+sixteen ``fakeregfile_128x64`` macros in two banks of eight. Word address bit 7 selects the bank and bits 6:0
+the row, and macro ``k`` of a bank holds data bits ``64k+63`` to ``64k``. One write and one read reach the
+buffer in each cycle, as before. Only the addressed bank is enabled. The read is still one cycle from address
+to data: the bank steering is a 2:1 multiplexer after the macros, selected by a registered copy of address bit
+7, in front of the read-data register. The write mask is tied to all ones. The mapping from the old macros to
+the new ones is the memory remap record.
+
+The macro's Liberty view is typical only, with a 218 ps access and 50 ps setup and hold. Sign-off derates it by
+10%, and every timing figure that rests on it is an estimate.
+
+Drain pipeline
+--------------
+
+Cycle 0 is the cycle in which the top's slot-start register is high.
+
+===== =========================================================================================
+Cycle Register holding the slot
+===== =========================================================================================
+0     slot-start register in ``bag_slot_timer``
+1     column register in ``bag_slot_bcast``
+2     partition input register; the framer takes the oldest sealed burst of the destination
+3     read-address register
+4     macro output, registered bank select
+5     read-data register after the bank steering
+6     first data delay stage, CRC stage 1
+7     second data delay stage, CRC stage 2; header word in the egress register
+8     first payload word in the egress register and on the pins; CRC stage 3 (accumulator)
+===== =========================================================================================
+
+The first payload word reaches the pins in cycle 8, one cycle inside the bound of 9. The CRC accumulator holds the
+CRC over payload word ``k`` in cycle ``9+k``, so the CRC word follows the last payload or pad word with no gap.
+
+The CRC of a 512-bit word is linear in the word and in the previous CRC. Stages 1 and 2 reduce the word's
+contribution (about 250 inputs per output bit) in two levels of XOR trees, and stage 3 folds it into the
+32-bit accumulator through the 32 x 32 matrix that advances a CRC by 512 bits. The matrices are computed by
+constant functions in the RTL.
+
+Slot timing
+-----------
+
+A slot lasts ``G + Wn`` cycles, guard first. Announce and start are broadcast on the same path, so a port sees
+the announce ``G`` cycles before the start. The packer seals at the announce (cycle ``a0+2`` at the partition)
+and the framer takes the burst at ``s+2 = a0+G+2``, so a guard of at least 1 cycle would do. We require 2 to
+leave a cycle for the queue update. The window must hold the longest frame, ``R + 2`` words, so the next slot's
+header never meets the previous CRC word.
+
+The timer keeps its running count and a phase count that restarts at every ``ts_sync``. A disagreeing
+``ts_sync`` only restarts the phase count, and the running count joins it at the end of its own slot. The phase
+of the time-sync block therefore takes effect within one slot, and the disagreement does not grow from one
+period to the next (take 8 entries of 100 cycles and a timer one cycle early: entry 0 runs to its end, the timer
+waits one cycle and entry 1 starts in phase).
+
+Clocks
+------
+
+``clk_core`` (941.18 ps) runs the data path and the slot logic. ``clk_ring`` (10 ns) runs the ring station, the
+internal ring and the ring side of each register crossing. The two are asynchronous. Every crossing is a
+two-flop synchronizer (``bag_sync``) with data qualified by it: a register access crosses by a four-phase
+request and acknowledge, with the request's address and data held by the ring side and the read data held by
+the core side. Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` together
+with ``set_false_path -hold``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins. No ASAP7 scan flop has an asynchronous reset, so
+every flop uses a synchronous one. Each reset passes a two-flop synchronizer in its own domain (stages 1 and 2),
+a register that feeds the partitions (stage 3, in each column's ``bag_slot_bcast`` for the core reset) and a
+register in each partition and in the top (stage 4). Stage 4 is the domain's local reset, so every part of a
+domain enters and leaves reset in the same cycle.
+
+Every clock gate's enable is ORed with its domain's local reset, so gated registers also see the reset. ``tready``
+is the AND of its register and the inverted local reset, and a ring access to a domain in reset ends with an
+error status. Each side of a crossing learns of the other side's reset through a synchronizer.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset pulse must be sampled by its own clock, pass its synchronizer and pipeline, and last long enough for
+every handshake with the other domain to settle before the domain leaves reset.
+
+``rst_core_n``:
+
+- the pulse must span at least two ``clk_core`` edges to be sampled and held by stage 1, 2 cycles;
+- the ring side must see the core in reset before the core leaves it, so that it abandons a request in flight:
+  the core's local reset follows the pin by 4 core cycles, the ring side samples it through its synchronizer in
+  at most 3 ring cycles (30 ns, one cycle of phase and two stages), and drops its request 1 ring cycle later;
+- the core's request synchronizer then needs 3 core cycles to see the request low, so that the core does not
+  take the abandoned request as a new one when it leaves reset.
+
+That is 4 x 0.94 + 40 + 3 x 0.94 = 46.6 ns, and we add a margin for clock phase to state 64 core cycles
+(60.2 ns, about six ring cycles).
+
+``rst_ring_n``:
+
+- the pulse must span two ``clk_ring`` edges, 2 ring cycles;
+- the core must see the request low and drop its acknowledge, and the ring side's acknowledge synchronizer
+  must flush before the ring leaves reset: 4 ring cycles of pipeline, 3 core cycles (3 ns) for the core and
+  2 ring cycles of synchronizer.
+
+That is about 7 ring cycles, and we state 8 (80 ns).
+
+Scan and clock gating
+---------------------
+
+Every flop is on a scan chain. Chains stay within one clock domain, hold at most about 1,500 flops, and never end
+on a synchronizer's first stage. Each partition has five core chains and one ring chain and the top four core
+chains and one ring chain, 53 in all. Chain ``k`` of port ``p`` is ``scan_in[5+6p+k]`` to ``scan_out[5+6p+k]``
+(``k`` from 0 to 4 for the core chains and 5 for the ring chain), and chains 0 to 3 and 4 are the top's core and
+ring chains. Flops are replaced by their scan twins (``SDFHx*``, which have an inverted output, so chains
+invert) and stitched by location after the first placement.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``bag_clock_gate``, with the test enable on ``scan_en``. In the
+functional mode the constraints hold ``scan_en`` at 0. In the shift mode it is left free and timed as an input,
+because a gate whose test enable is held at 1 passes no edge in the timer.
+
+Register map
+------------
+
+The ring reaches nine units: the eight port partitions (unit 0 to 7), each with its slot payload, minimum frame
+payload, three error counters and port number, and the top (unit 8), with the slot timer's settings and status,
+the sync mismatch counter, the pad-word and early-close counters of each port, and the 512 schedule words. The
+addresses and fields are in the Shangqiu-BAG interface document, section Registers.

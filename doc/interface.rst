@@ -197,7 +197,10 @@ slot with announce in top cycle ``a0`` and start in ``s = a0 + G``, a port for w
 announce in cycle ``a0 + 2`` (the cycle ``a`` of Slot announce) and the start in ``s + 2``.
 
 The timer runs while the control register's enable bit is set. It is stopped after reset and whenever the enable
-bit is 0, and a stopped timer produces no announce and no start.
+bit is 0, and a stopped timer produces no announce and no start. Clearing the bit stops the timer at once, even
+in the middle of a slot, and ``ts_sync`` is then ignored and not counted. After the bit is set again the timer
+waits for a first ``ts_sync``. The status register's running bit is set from that first ``ts_sync`` until the
+timer stops, realignment included.
 
 ``ts_sync`` marks the start of entry 0. A ``ts_sync`` pulse is a cycle ``x`` in which ``ts_sync`` is high. Then
 the phase of the time-sync block puts slot cycle 0 of entry 0 in cycle ``x+2``. The timer keeps two counts, its
@@ -222,8 +225,10 @@ Ring
 ----
 
 The ring carries register accesses. It is a byte stream on ``clk_ring``, in frames of exactly eight bytes on
-eight consecutive cycles with ``valid`` high, followed by at least one cycle with ``valid`` low. A frame that is
-cut short (``valid`` falls before its eighth byte) is discarded.
+eight consecutive cycles with ``valid`` high, followed by at least one cycle with ``valid`` low. A request that is
+cut short (``valid`` falls before its eighth byte) is not executed. A frame being forwarded is passed on byte by
+byte, so a cut frame leaves as far as it came and the next station discards it. Bytes after the eighth in one run
+of ``valid`` are ignored.
 
 ====== ====================================================================================
 Byte   Meaning
@@ -252,9 +257,13 @@ Status  Meaning
         range. Nothing was written, and the read data is 0
 ======= ==============================================================================================
 
+A write's response carries the written data in bytes 4 to 7 whatever its status. A read's response carries 0
+there unless its status is 0. Bits 7 and 6 of byte 1 are the write bit and 0.
+
 A controller keeps at most one request in flight on the ring, and sends the next only after the response. A frame
-that arrives while the block is executing a request or sending a response is discarded. An access takes at most
-64 ring cycles from the last byte of the request to the first byte of the response.
+whose byte 0 arrives from the cycle after a request's last byte up to the cycle in which that request's response
+leaves its last byte is discarded, whatever its kind. An access takes at most 64 ring cycles from the last byte of
+the request to the first byte of the response. Status 1 takes precedence over status 2 for units 0 to 8.
 
 Registers
 ---------
@@ -285,9 +294,9 @@ Address        Name               Access Reset       Meaning
 ============== ================== ====== =========== ============================================================
 0x0000         id                 RO     0xBA600001  block identifier
 0x0001         control            RW     0           bit 0: slot timer enable
-0x0002         schedule_length    RW     64          ``L``, 1 to 64
-0x0003         guard_cycles       RW     8           ``G``, 2 to 255
-0x0004         window_cycles      RW     64          ``Wn``, ``R+2`` (34) to 4095
+0x0002         schedule_length    RW     64          ``L`` in bits 6:0, 1 to 64
+0x0003         guard_cycles       RW     8           ``G`` in bits 7:0, 2 to 255
+0x0004         window_cycles      RW     64          ``Wn`` in bits 11:0, ``R+2`` (34) to 4095
 0x0005         status             RO     0           bit 0: timer running; bit 1: realignment in progress
 0x0006         sync_mismatches    RW     0           ``ts_sync`` pulses that disagreed
 0x0010+p       pad_words          RW     0           pad words sent by port ``p``
@@ -297,7 +306,9 @@ Address        Name               Access Reset       Meaning
                                                      ``NUM_DEST`` or above is rejected
 ============== ================== ====== =========== ============================================================
 
-Writes to schedule_length, guard_cycles and window_cycles are rejected while the enable bit is set.
+Writes to schedule_length, guard_cycles and window_cycles are rejected while the enable bit is set. A range
+applies to the field, and other bits of the written word are ignored. A schedule write is rejected when bits 3:0
+are ``NUM_DEST`` or above, whatever the valid bit.
 
 Counters count events of their own unit, wrap at 2^32, and are set by a write. A write in the same cycle as an
 event leaves the written value plus the event. The counters of a port count in the cycle of the event at the

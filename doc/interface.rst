@@ -85,7 +85,9 @@ A packet's first beat is checked in this order:
    packet starts a new open burst.
 
 A discarded packet's beats are taken one per cycle up to and including the beat with ``tlast``, and are not
-stored. Its error is counted in the cycle of its first beat.
+stored. Its error is counted in the cycle of its first beat. A length error that shows only in ``tkeep`` or in
+``tlast`` (a one-beat packet with the wrong ``tkeep``, say) does not stop admission: the packet waits for room,
+may cause an early close, and is then dropped.
 
 An admitted packet's beats are taken one per cycle and beat ``i < W`` is stored in word ``i`` of the packet.
 Beats with ``i >= W`` are taken and not stored. The packet is good when its ``tlast`` beat is beat ``W-1`` and
@@ -324,8 +326,9 @@ of its clock, that domain's logic is in reset from cycle ``x+4``. When it is fir
 ends cycle ``y``, the logic leaves reset in cycle ``y+4``. Every part of a domain enters and leaves reset in the
 same cycle.
 
-While the core logic is in reset, every ingress ``tready`` is low, every egress output is 0, the slot timer is
-stopped, and the ring answers every access to the core domain with status 1. While the ring logic is in reset,
+While the core logic is in reset, every ingress ``tready`` is low, the slot timer is stopped, and the ring
+answers every access to the core domain with status 1. Every egress output is 0 from the cycle after the core
+logic enters reset (``x+5``) until a frame is sent after the reset. While the ring logic is in reset,
 ``ring_out`` is idle and incoming frames are ignored. The other domain carries on.
 
 ============== ================================ ====================================================

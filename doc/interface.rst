@@ -346,6 +346,11 @@ Reset          Minimum length                   Effect alone
 
 The minimum lengths are derived in the Shangqiu-BAG specification, section Resets.
 
+At power-up both reset pins must be low while both clocks run, so that the ring logic is in reset before the core
+logic leaves it. They may then be released in either order. Until its first reset the ring logic's request to the
+core domain is unknown, and a core domain that is already running could take it as an access. Once both domains
+have been reset, either reset can be applied alone at any time.
+
 Between ``rst_core_n`` falling and the core logic entering reset, ``tready`` can still be high for up to four
 cycles, and beats accepted then are lost with the reset. A source on the ingress is therefore reset with the block:
 when ``rst_core_n`` is asserted, the source abandons the packet it is sending, and its first beat after the

@@ -381,10 +381,10 @@ module bag_packer
   endfunction
 
   for (genvar d = 0; d < NUM_DEST; d++) begin : gen_check_invariants
-    assert property (@(posedge clk) disable iff (reset) free_words[d] <= COUNT_BITS'(R));
-    assert property (@(posedge clk) disable iff (reset) queue_count[d] <= 2'(QUEUE_DEPTH));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) free_words[d] <= COUNT_BITS'(R));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_count[d] <= 2'(QUEUE_DEPTH));
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(store && queue_count[d] > 2'(i) && holds_word(queue_start[d][i], queue_words[d][i],
                                                          head_first ? first_address : packet_address)));
     end

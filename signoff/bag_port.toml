@@ -14,6 +14,90 @@ sdc = ["constraints/bag_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/bag_port.shift.sdc"]
 
+# Port budgets: the top's budgets plus the top's port buffer and wire (95 ps) and the partition's clock
+# offset from the top's mean arrival (30 ps). Derived in the specification, section Port budgets.
+[[timing.port]]
+name = "ig_*"
+modes = ["func"]
+input_ns = [-0.010, 0.550]
+output_ns = [-0.010, 0.550]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "eg_*"
+modes = ["func"]
+output_ns = [-0.010, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_ns = [-0.010, 0.2824]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.010, 0.2824]
+output_ns = [-0.010, 0.2824]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ig_*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "slot_*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# port_id is tied at the top and never changes.
+[[crossing]]
+scheme = "static"
+from = ["port_id"]
+reason = "tied to the port number at the top"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

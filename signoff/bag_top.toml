@@ -19,6 +19,12 @@ sdc = ["constraints/bag_top.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[macro]]
+name = "bag_port"
+lef = "build/bag_port/bag_port.lef"
+gds = "build/bag_port/final.gds"
+lib = { slow = "build/bag_port/bag_port_ss.lib", typical = "build/bag_port/bag_port_tt.lib", fast = "build/bag_port/bag_port_ff.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,40 @@
+# Shangqiu-BAG build
+# 'make ci' is what continuous integration runs; 'make signoff' rebuilds every level and runs the sign-off.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+
+# A target that depends on $(call content,NAME,FILES) is redone when the content of FILES changes.
+content = $(shell python3 scripts/stamp.py build/stamps/$(1) $(2))
+
+include flow/bag_port.mk
+include flow/bag_top.mk
+
+# function: the locked limits, design.json, the bench on the RTL, and the mutants
+.PHONY: function bench
+function:
+	signoff run signoff/bag_top.toml --only lock,design,bench,mutants --out build/signoff/function
+
+bench:
+	signoff run signoff/bag_top.toml --only lock,design,bench --out build/signoff/bench
+
+# project-own checks
+.PHONY: four_state scan_shift withdrawn_macro remap
+four_state:
+	python3 scripts/four_state.py --simulator '$(SIMULATE_CHECK)' --build build/checks/four_state
+
+scan_shift: $(BAG_PORT_BUILD)/5_place.odb
+	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(BAG_PORT_BUILD)/5_place.def --build build/checks/scan_shift
+
+withdrawn_macro:
+	python3 scripts/check_withdrawn_macro.py
+
+remap:
+	python3 scripts/memory_remap.py --output doc/memory_remap_table.rst
+
+# continuous integration
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

@@ -1,0 +1,54 @@
+# Top level: synthesis with the partitions as black boxes, layout through global placement, and its checks
+
+BAG_TOP_BUILD := build/bag_top
+BAG_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BAG_TOP_SDC := constraints/bag_top.func.sdc
+BAG_TOP_STAGES := floorplan taps pdn place
+
+# the partition's abstract and its timing view at SS come from flow/bag_port.mk
+
+
+.PHONY: bag_top_synth bag_top_cells bag_top_floorplan bag_top_place bag_top_check bag_top_image
+
+bag_top_synth: $(BAG_TOP_BUILD)/synth.v
+bag_top_floorplan: $(BAG_TOP_BUILD)/3_pdn.odb
+bag_top_place: $(BAG_TOP_BUILD)/4_place.odb
+
+$(BAG_TOP_BUILD)/synth.v: $(BAG_TOP_RTL) $(BAG_TOP_SDC) tools/synth.tcl design.json
+	mkdir -p $(BAG_TOP_BUILD)
+	SYNTH_BLACKBOXES=bag_port $(SYNTHESIZE) bag_top $(BAG_TOP_BUILD) $(BAG_TOP_SDC) $(TOOL_THREADS) $(BAG_TOP_RTL) > $(BAG_TOP_BUILD)/synth.log 2>&1
+	grep -E 'FLOW-040|FLOW-046' $(BAG_TOP_BUILD)/synth.log
+
+bag_top_cells: $(BAG_TOP_BUILD)/synth.v
+	python3 scripts/top_cells.py $(BAG_TOP_BUILD)/synth.v
+
+# layout stages, each from the database of the one before
+$(BAG_TOP_BUILD)/%.odb: export BAG_TOP_BUILD := $(BAG_TOP_BUILD)
+$(BAG_TOP_BUILD)/%.odb: export BAG_TOP_THREADS := $(TOOL_THREADS)
+$(BAG_TOP_BUILD)/%.odb: export BAG_TOP_SDC := $(BAG_TOP_SDC)
+$(BAG_TOP_BUILD)/%.odb: export BAG_PORT_LEF := $(BAG_PORT_LEF)
+$(BAG_TOP_BUILD)/%.odb: export BAG_PORT_LIB := $(BAG_PORT_LIB)
+
+$(BAG_TOP_BUILD)/1_floorplan.odb: $(BAG_TOP_BUILD)/synth.v flow/bag_top/floorplan.tcl $(BAG_PORT_LEF) $(BAG_PORT_LIB)
+$(BAG_TOP_BUILD)/2_taps.odb: $(BAG_TOP_BUILD)/1_floorplan.odb flow/bag_top/taps.tcl
+$(BAG_TOP_BUILD)/3_pdn.odb: $(BAG_TOP_BUILD)/2_taps.odb flow/bag_top/pdn.tcl
+$(BAG_TOP_BUILD)/4_place.odb: $(BAG_TOP_BUILD)/3_pdn.odb flow/bag_top/place.tcl $(BAG_TOP_SDC) $(BAG_PORT_LIB)
+
+$(BAG_TOP_BUILD)/%.odb:
+	$(LAYOUT) flow/bag_top/$(word 2,$(subst _, ,$*)).tcl > $(BAG_TOP_BUILD)/$*.log 2>&1 || (tail -20 $(BAG_TOP_BUILD)/$*.log; exit 1)
+
+# checks of the top: early sign-off on the synthesized netlist (CI) and on the placed top
+.PHONY: bag_top_check_synth
+bag_top_check_synth: $(BAG_TOP_BUILD)/synth.v
+	signoff run signoff/bag_top.toml --early $(BAG_TOP_BUILD)/synth.v --out build/signoff/bag_top.early_synth
+
+bag_top_check: $(BAG_TOP_BUILD)/4_place.odb
+	signoff run signoff/bag_top.toml --early $(BAG_TOP_BUILD)/4_place.def --out build/signoff/bag_top.early
+
+bag_top_image: doc/images/bag_top_placed.png
+
+doc/images/bag_top_placed.png: $(BAG_TOP_BUILD)/4_place.odb flow/bag_top/image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen BAG_TOP_BUILD=$(BAG_TOP_BUILD) BAG_PORT_LEF=$(BAG_PORT_LEF) BAG_TOP_IMAGE=$(BAG_TOP_BUILD)/placed.png \
+	  openroad -exit -no_init flow/bag_top/image.tcl > $(BAG_TOP_BUILD)/image.log 2>&1
+	convert $(BAG_TOP_BUILD)/placed.png -resize 1600x $@

@@ -1,0 +1,120 @@
+# bag_top global placement of the top's own cells around the fixed partitions, and its timing at SS
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BAG_TOP_BUILD)
+set_thread_count $::env(BAG_TOP_THREADS)
+read_db $build/3_pdn.odb
+
+# timing views at SS
+set lib_dir $platform/lib/NLDM
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $::env(BAG_PORT_LIB)
+read_sdc $::env(BAG_TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set partition [$db findMaster bag_port]
+
+# port buffers
+# buffer_ports passes over inputs under case analysis, so scan_en, which is held in this mode but
+# switches in shift, gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_port
+
+# ingress and egress buffers at their pins
+# Ingress buffers stay in the south margin and egress buffers in the north margin, each beside its
+# pin, and the short wire between them is left alone by the repairs.
+set south_edge {}
+set north_edge {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $partition} continue
+  lappend south_edge [[$inst getBBox] yMin]
+  lappend north_edge [[$inst getBBox] yMax]
+}
+set core [$block getCoreArea]
+set margins [dict create \
+  ingress [list [$core xMin] [$core yMin] [$core xMax] [tcl::mathfunc::min {*}$south_edge]] \
+  egress [list [$core xMin] [tcl::mathfunc::max {*}$north_edge] [$core xMax] [$core yMax]]]
+set port_buffers {ingress {} egress {}}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ig|eg)[0-7]_} [$bterm getName] -> side]} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    dict lappend port_buffers [expr {$side eq "ig" ? "ingress" : "egress"}] [$iterm getInst]
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+dict for {name box} $margins {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $port_buffers $name] {
+    $group addInst $inst
+  }
+}
+
+# crossing wires
+# The northern row's ingress and the southern row's egress cross the other row. They run on M7 and the
+# free M6 bands, and stay unbuffered, since no buffer can sit over a partition and one in a channel
+# would add a detour. Each is driven by a port buffer at the edge or by the partition's own output.
+set crossing {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $partition} continue
+  regexp {^u_port([0-7])$} [$inst getName] -> port
+  set side [expr {$port % 2 ? "ig_*" : "eg_*"}]
+  foreach iterm [$inst getITerms] {
+    if {[string match $side [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend crossing [[$iterm getNet] getName]
+    }
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $crossing]
+set_dont_touch [get_nets $crossing]
+
+# The scan chains run from the west edge along the spine and up the channels to every partition.
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend scan_nets [[$bterm getNet] getName]
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $scan_nets]
+
+# global placement
+global_placement -timing_driven -density 0.6
+
+# electrical repair
+# scan_en is held in this mode, so its tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# setup repair on legal places
+# Cells keep their logic, so that the netlist stays easy to prove against the RTL.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# timing at SS, ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $build/place_timing.txt
+report_tns -digits 1 >> $build/place_timing.txt
+report_worst_slack -min -digits 1 >> $build/place_timing.txt
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  >> $build/place_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $build/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place_timing.txt
+report_design_area >> $build/place_timing.txt
+report_failing_paths -format tsv -max_count 200 -file $build/place_failing.tsv
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

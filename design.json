@@ -22,29 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bag_tb",
-    "files": ["models/fakeregfile_128x64.sv", "model/bag_model.sv", "tb/bag_tb.sv"],
+    "files": [
+      "models/fakeregfile_128x64.sv",
+      "tb/kit_cells.sv",
+      "model/bag_model.sv",
+      "tb/bag_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring +seed=3",
+      "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=errors +seed=5",
+      "+test=registers +seed=6",
+      "+test=full_regions +seed=7",
+      "+test=ts_sync +seed=8",
+      "+test=schedule +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bag_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/bag_top/floorplan.tcl",
-    "sdc": ["constraints/bag_top.func.sdc"]
+    "sdc": [
+      "constraints/bag_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_port_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

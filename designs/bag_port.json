@@ -50,6 +50,7 @@
       "rtl/bag_ring_master.sv",
       "rtl/bag_top.sv",
       "models/fakeregfile_128x64.sv",
+      "tb/kit_cells.sv",
       "model/bag_model.sv",
       "tb/bag_tb.sv"
     ],
@@ -57,7 +58,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring +seed=3",
+      "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=errors +seed=5",
+      "+test=registers +seed=6",
+      "+test=full_regions +seed=7",
+      "+test=ts_sync +seed=8",
+      "+test=schedule +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

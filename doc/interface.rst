@@ -253,8 +253,8 @@ write).
 Status  Meaning
 ======= ==============================================================================================
 0       done
-1       the unit's core logic is in reset, or was reset during the access: nothing was written, and the
-        read data is 0
+1       the unit's core logic was in reset when the access reached the unit, or was reset while the unit
+        executed it: nothing was written, and the read data is 0
 2       rejected: unit above 8, no such register, a write to a read-only register, or a value out of
         range. Nothing was written, and the read data is 0
 ======= ==============================================================================================
@@ -382,6 +382,9 @@ A ring write to the schedule entry being read      The slot uses the value befor
 ``ts_sync`` against a slot boundary                See Slot timing: an agreeing pulse changes nothing, and a
                                                    disagreeing one takes effect at the end of the current slot.
 Ring access to a domain in reset                   Status 1, without waiting for the domain.
-A reset of the core domain during a ring access    Status 1. A write may or may not have taken effect before
-                                                   the reset, and the reset clears it in either case.
+A reset of the core domain during a ring access    Status 1 if the reset meets the unit's execution of the
+                                                   access. A write may have taken effect before the reset,
+                                                   which then clears it. A reset that is over before the
+                                                   access reaches the unit gives status 0 and, for a read,
+                                                   the register's value after the reset.
 ================================================== =========================================================

@@ -74,7 +74,8 @@
   "spec": "doc/specification.rst",
   "model": "model/bag_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bag_port"
   ],
   "platform": "asap7",
   "flow": {

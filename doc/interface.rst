@@ -194,7 +194,9 @@ destination. Every slot lasts ``T = G + Wn`` cycles, where ``G`` is the guard re
 register. Slot cycle 0 is the announce cycle and slot cycle ``G`` is the slot start. Entries follow each other
 in order 0 to ``L-1`` and then 0 again, with no gap.
 
-The top reads the schedule entry in slot cycle 0, and the values read then hold for the whole slot. For a
+The top reads the schedule entry in the cycle before slot cycle 0 (for the first slot after a ``ts_sync`` pulse in
+cycle ``x``, that is cycle ``x+1``), as it stands at the start of that cycle. The values read hold for the whole
+slot. For a
 slot with announce in top cycle ``a0`` and start in ``s = a0 + G``, a port for which the entry is valid sees the
 announce in cycle ``a0 + 2`` (the cycle ``a`` of Slot announce) and the start in ``s + 2``.
 
@@ -377,8 +379,10 @@ one cycle                                          cycle. The new sealed burst w
 Slot start taking a burst, and an early close of   Both happen: the oldest burst leaves the queue and the new
 the same destination in one cycle                  one joins it.
 A ring write and a counter event in one cycle      The written value plus the event.
-A ring write to the schedule entry being read      The slot uses the value before the write. The new value is
-                                                   read at the entry's next slot cycle 0.
+A ring write to the schedule entry being read      A write that takes effect in the cycle before slot cycle
+                                                   0 or later is not seen by that slot, which uses the value
+                                                   before the write. The entry's next slot reads the new
+                                                   value. An earlier write is seen.
 ``ts_sync`` against a slot boundary                See Slot timing: an agreeing pulse changes nothing, and a
                                                    disagreeing one takes effect at the end of the current slot.
 Ring access to a domain in reset                   Status 1, without waiting for the domain.

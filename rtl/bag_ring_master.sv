@@ -26,16 +26,17 @@ module bag_ring_master
   input  logic                       timer_running,
   input  logic                       timer_realigning,
   input  logic                       sync_mismatch,
-  input  logic                       announce,
   output logic                       schedule_write,
+  output logic                       schedule_read,
   output logic [5:0]                 schedule_entry,
   output logic [2:0]                 schedule_port,
-  input  logic [4:0]                 schedule_data,
+  input  logic [NUM_PORTS-1:0][4:0]  schedule_data,
   output logic [NUM_PORTS-1:0]       pad_write,
   output logic [NUM_PORTS-1:0]       early_close_write,
+  output logic [NUM_PORTS-1:0]       pad_read,
+  output logic [NUM_PORTS-1:0]       early_close_read,
   output logic [31:0]                write_data,
-  input  logic [NUM_PORTS-1:0][31:0] pad_words,
-  input  logic [NUM_PORTS-1:0][31:0] early_closes
+  input  logic [NUM_PORTS-1:0][31:0] counter_data
 );
 
   localparam logic [7:0] GUARD_RESET = 8'd8;
@@ -100,17 +101,19 @@ module bag_ring_master
   logic         request_sync;
   logic         request_seen;
   logic         load;
-  logic         pending;
+  logic [2:0]   access_step;
   logic         execute;
   logic         ack;
   logic         access_clk;
   logic         access_write;
   logic [15:0]  access_address;
   logic [31:0]  access_data;
+  logic         hit_id;
   logic         hit_control;
   logic         hit_length;
   logic         hit_guard;
   logic         hit_window;
+  logic         hit_status;
   logic         hit_mismatches;
   logic         hit_pad;
   logic         hit_early_close;
@@ -120,13 +123,31 @@ module bag_ring_master
   logic         locked;
   logic         out_of_range;
   logic         reject;
+  logic         decode;
   logic         commit;
+  logic         fetch;
+  logic         read_id;
+  logic         read_control;
+  logic         read_length;
+  logic         read_guard;
+  logic         read_window;
+  logic         read_status;
+  logic         read_mismatches;
+  logic         read_counter;
+  logic         read_schedule;
+  logic         rejected;
+  logic [31:0]  counter_any;
+  logic         counter_clk;
+  logic [31:0]  counter_value;
   logic [31:0]  read_value;
   logic         reply_clk;
   logic [31:0]  core_reply_data;
   logic         core_reject;
+  logic         control_write;
+  logic         length_write;
+  logic         guard_write;
+  logic         window_write;
   logic         config_clk;
-  logic         config_write;
   logic         mismatch_clk;
   logic         mismatch_write;
   logic [31:0]  sync_mismatches;
@@ -375,17 +396,31 @@ module bag_ring_master
 
   assign load = request_sync && !request_seen;
 
-  // the schedule's read multiplexer belongs to the slot read while the announce register is high
-  assign execute = pending && !announce;
+  // access steps
+  // Step 1 decodes the access. In step 2 its writes to the top's own registers and the schedule land,
+  // and commands leave for the schedule and the column counters. In step 3 a counter read fills the
+  // column's read register, which the counter value register takes in step 4, and a counter write lands
+  // in step 4. Step 5 takes the reply. Nothing at the ring depends on these cycles.
+  localparam logic [2:0] COUNTER_STEP = 3'd4;
+  localparam logic [2:0] LAST_STEP = 3'd5;
+
+  assign decode = access_step == 3'd1;
+  assign execute = access_step == LAST_STEP;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       request_seen <= 1'b0;
-      pending <= 1'b0;
+      access_step <= '0;
       ack <= 1'b0;
     end else begin
       request_seen <= request_sync;
-      pending <= load || (pending && !execute);
+      if (load) begin
+        access_step <= 3'd1;
+      end else if (access_step == LAST_STEP) begin
+        access_step <= '0;
+      end else if (access_step != 3'd0) begin
+        access_step <= access_step + 3'd1;
+      end
       ack <= request_sync && (ack || execute);
     end
   end
@@ -411,57 +446,133 @@ module bag_ring_master
   end
 
   // register decode
+  assign hit_id = access_address == TOP_REG_ID;
   assign hit_control = access_address == TOP_REG_CONTROL;
   assign hit_length = access_address == TOP_REG_SCHEDULE_LENGTH;
   assign hit_guard = access_address == TOP_REG_GUARD_CYCLES;
   assign hit_window = access_address == TOP_REG_WINDOW_CYCLES;
+  assign hit_status = access_address == TOP_REG_STATUS;
   assign hit_mismatches = access_address == TOP_REG_SYNC_MISMATCHES;
   assign hit_pad = access_address[15:3] == TOP_REG_PAD_WORDS[15:3];
   assign hit_early_close = access_address[15:3] == TOP_REG_EARLY_CLOSES[15:3];
   assign hit_schedule = access_address[15:9] == TOP_REG_SCHEDULE[15:9];
 
+  assign known = hit_id || hit_control || hit_length || hit_guard || hit_window || hit_status
+              || hit_mismatches || hit_pad || hit_early_close || hit_schedule;
+  assign read_only = hit_id || hit_status;
+  assign locked = timer_enable && (hit_length || hit_guard || hit_window);
+
   always_comb begin
-    known = 1'b1;
-    read_only = 1'b0;
-    locked = 1'b0;
     out_of_range = 1'b0;
-    read_value = '0;
-    if (access_address == TOP_REG_ID) begin
-      read_only = 1'b1;
-      read_value = BLOCK_ID;
-    end else if (hit_control) begin
-      read_value = 32'(timer_enable);
-    end else if (hit_length) begin
-      locked = timer_enable;
+    if (hit_length) begin
       out_of_range = access_data[6:0] == 7'd0 || access_data[6:0] > 7'(SCHEDULE_ENTRIES);
-      read_value = 32'(schedule_length);
     end else if (hit_guard) begin
-      locked = timer_enable;
       out_of_range = access_data[7:0] < 8'(GUARD_MIN);
-      read_value = 32'(guard_cycles);
     end else if (hit_window) begin
-      locked = timer_enable;
       out_of_range = access_data[11:0] < 12'(WINDOW_MIN);
-      read_value = 32'(window_cycles);
-    end else if (access_address == TOP_REG_STATUS) begin
-      read_only = 1'b1;
-      read_value = {30'd0, timer_realigning, timer_running};
-    end else if (hit_mismatches) begin
-      read_value = sync_mismatches;
-    end else if (hit_pad) begin
-      read_value = pad_words[access_address[2:0]];
-    end else if (hit_early_close) begin
-      read_value = early_closes[access_address[2:0]];
     end else if (hit_schedule) begin
       out_of_range = access_data[3:0] >= 4'(NUM_DEST);
-      read_value = 32'(schedule_data);
-    end else begin
-      known = 1'b0;
     end
   end
 
   assign reject = !known || (access_write && (read_only || locked || out_of_range));
-  assign commit = execute && access_write && !reject;
+  assign commit = decode && access_write && !reject;
+  assign fetch = decode && !access_write;
+
+  // decode register, held for the reply
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      read_id <= 1'b0;
+      read_control <= 1'b0;
+      read_length <= 1'b0;
+      read_guard <= 1'b0;
+      read_window <= 1'b0;
+      read_status <= 1'b0;
+      read_mismatches <= 1'b0;
+      read_counter <= 1'b0;
+      read_schedule <= 1'b0;
+      rejected <= 1'b0;
+    end else if (decode) begin
+      read_id <= hit_id;
+      read_control <= hit_control;
+      read_length <= hit_length;
+      read_guard <= hit_guard;
+      read_window <= hit_window;
+      read_status <= hit_status;
+      read_mismatches <= hit_mismatches;
+      read_counter <= hit_pad || hit_early_close;
+      read_schedule <= hit_schedule;
+      rejected <= reject;
+    end
+  end
+
+  // write and read commands, one cycle each
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      control_write <= 1'b0;
+      length_write <= 1'b0;
+      guard_write <= 1'b0;
+      window_write <= 1'b0;
+      mismatch_write <= 1'b0;
+      schedule_write <= 1'b0;
+      schedule_read <= 1'b0;
+      pad_write <= '0;
+      early_close_write <= '0;
+      pad_read <= '0;
+      early_close_read <= '0;
+    end else begin
+      control_write <= commit && hit_control;
+      length_write <= commit && hit_length;
+      guard_write <= commit && hit_guard;
+      window_write <= commit && hit_window;
+      mismatch_write <= commit && hit_mismatches;
+      schedule_write <= commit && hit_schedule;
+      schedule_read <= fetch && hit_schedule;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pad_write[p] <= commit && hit_pad && access_address[2:0] == 3'(p);
+        early_close_write[p] <= commit && hit_early_close && access_address[2:0] == 3'(p);
+        pad_read[p] <= fetch && hit_pad && access_address[2:0] == 3'(p);
+        early_close_read[p] <= fetch && hit_early_close && access_address[2:0] == 3'(p);
+      end
+    end
+  end
+
+  // counter value
+  // Only the port being read shows a value, so the eight read registers meet in an OR at the west end
+  // rather than in a multiplexer after the long wires.
+  always_comb begin
+    counter_any = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      counter_any = counter_any | counter_data[p];
+    end
+  end
+
+  bag_clock_gate u_counter_gate (
+    .clk(clk_core),
+    .enable((read_counter && access_step == COUNTER_STEP) || core_reset),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (core_reset) begin
+      counter_value <= '0;
+    end else begin
+      counter_value <= counter_any;
+    end
+  end
+
+  // reply
+  // The decode flags are one-hot, so the reply is an OR of the selected sources.
+  assign read_value = ({32{read_id}} & BLOCK_ID)
+                   | ({32{read_control}} & 32'(timer_enable))
+                   | ({32{read_length}} & 32'(schedule_length))
+                   | ({32{read_guard}} & 32'(guard_cycles))
+                   | ({32{read_window}} & 32'(window_cycles))
+                   | ({32{read_status}} & {30'd0, timer_realigning, timer_running})
+                   | ({32{read_mismatches}} & sync_mismatches)
+                   | ({32{read_counter}} & counter_value)
+                   | ({32{read_schedule}} & 32'(schedule_data[access_address[2:0]]));
 
   // reply register, held until the ring side has seen the acknowledge
   bag_clock_gate u_reply_gate (
@@ -476,17 +587,15 @@ module bag_ring_master
       core_reply_data <= '0;
       core_reject <= 1'b0;
     end else begin
-      core_reply_data <= (access_write || reject) ? 32'd0 : read_value;
-      core_reject <= reject;
+      core_reply_data <= (access_write || rejected) ? 32'd0 : read_value;
+      core_reject <= rejected;
     end
   end
 
   // timer configuration
-  assign config_write = commit && (hit_control || hit_length || hit_guard || hit_window);
-
   bag_clock_gate u_config_gate (
     .clk(clk_core),
-    .enable(config_write || core_reset),
+    .enable(control_write || length_write || guard_write || window_write || core_reset),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );
@@ -498,24 +607,22 @@ module bag_ring_master
       guard_cycles <= GUARD_RESET;
       window_cycles <= WINDOW_RESET;
     end else begin
-      if (hit_control) begin
+      if (control_write) begin
         timer_enable <= access_data[0];
       end
-      if (hit_length) begin
+      if (length_write) begin
         schedule_length <= access_data[6:0];
       end
-      if (hit_guard) begin
+      if (guard_write) begin
         guard_cycles <= access_data[7:0];
       end
-      if (hit_window) begin
+      if (window_write) begin
         window_cycles <= access_data[11:0];
       end
     end
   end
 
   // sync mismatch counter
-  assign mismatch_write = commit && hit_mismatches;
-
   bag_clock_gate u_mismatch_gate (
     .clk(clk_core),
     .enable(sync_mismatch || mismatch_write || core_reset),
@@ -532,15 +639,9 @@ module bag_ring_master
   end
 
   // writes to the schedule and the port counters
-  assign schedule_write = commit && hit_schedule;
   assign schedule_entry = access_address[8:3];
   assign schedule_port = access_address[2:0];
   assign write_data = access_data;
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    assign pad_write[p] = commit && hit_pad && access_address[2:0] == 3'(p);
-    assign early_close_write[p] = commit && hit_early_close && access_address[2:0] == 3'(p);
-  end
 
   // checks
   idle_ring_out_is_zero: assert property (@(posedge clk_ring)
@@ -552,7 +653,7 @@ module bag_ring_master
   request_waits_for_ack_low: assert property (@(posedge clk_ring) disable iff (ring_reset !== 1'b0)
     $rose(request) |-> $past(!ack_sync));
 
-  no_access_during_announce: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
-    execute |-> !announce);
+  one_access_at_a_time: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    load |-> access_step == 3'd0);
 
 endmodule

@@ -137,8 +137,9 @@ module bag_top
   logic                       ring_reset_stage3;
   logic                       ring_reset;
 
-  logic                       announce;
-  logic [5:0]                 slot_entry;
+  logic                       slot_read;
+  logic                       slot_restart;
+  logic [5:0]                 next_entry;
   logic                       slot_start;
   logic                       timer_running;
   logic                       timer_realigning;
@@ -149,13 +150,16 @@ module bag_top
   logic [11:0]                window_cycles;
 
   logic                       schedule_write;
+  logic                       schedule_read;
   logic [5:0]                 schedule_entry;
   logic [2:0]                 schedule_port;
-  logic [4:0]                 schedule_data;
+  logic [NUM_PORTS-1:0][4:0]  schedule_data;
+  logic [NUM_PORTS-1:0]       entry_announce;
   logic [NUM_PORTS-1:0]       entry_valid;
   logic [NUM_PORTS-1:0][3:0]  entry_dest;
 
   logic [NUM_PORTS/2-1:0]     port_core_reset;
+  logic [NUM_PORTS/2-1:0]     column_reset;
   logic [NUM_PORTS-1:0]       slot_announce;
   logic [NUM_PORTS/2-1:0]     slot_start_column;
   logic [NUM_PORTS-1:0]       slot_valid;
@@ -165,16 +169,17 @@ module bag_top
   logic [NUM_PORTS-1:0]       early_close_event;
   logic [NUM_PORTS-1:0]       pad_write;
   logic [NUM_PORTS-1:0]       early_close_write;
+  logic [NUM_PORTS-1:0]       pad_read;
+  logic [NUM_PORTS-1:0]       early_close_read;
   logic [31:0]                register_write_data;
-  logic [NUM_PORTS-1:0][31:0] pad_words;
-  logic [NUM_PORTS-1:0][31:0] early_closes;
+  logic [NUM_PORTS-1:0][31:0] counter_data;
 
   logic [NUM_PORTS:0][7:0]    ring_data;
   logic [NUM_PORTS:0]         ring_valid;
 
   // core reset
-  // Stage 3 is the column register in each slot broadcast, and the spine's own stage 4 follows
-  // column 0, which sits beside the timer.
+  // Stage 3 is the column register in each slot broadcast, which also holds stage 4 for its own column.
+  // The west end's stage 4 follows column 0, which sits beside the timer.
   bag_reset_sync u_core_reset_sync (
     .clk(clk_core),
     .reset_n(rst_core_n),
@@ -201,13 +206,15 @@ module bag_top
   bag_slot_timer u_slot_timer (
     .clk(clk_core),
     .reset(core_reset),
+    .scan_en(scan_en),
     .ts_sync(ts_sync),
     .enable(timer_enable),
     .schedule_length(schedule_length),
     .guard_cycles(guard_cycles),
     .window_cycles(window_cycles),
-    .announce(announce),
-    .entry(slot_entry),
+    .slot_read(slot_read),
+    .slot_restart(slot_restart),
+    .next_entry(next_entry),
     .slot_start(slot_start),
     .running(timer_running),
     .realigning(timer_realigning),
@@ -219,11 +226,14 @@ module bag_top
     .reset(core_reset),
     .scan_en(scan_en),
     .write(schedule_write),
+    .register_read(schedule_read),
     .register_entry(schedule_entry),
     .register_port(schedule_port),
     .write_data(register_write_data[4:0]),
-    .announce(announce),
-    .slot_entry(slot_entry),
+    .slot_read(slot_read),
+    .slot_restart(slot_restart),
+    .next_entry(next_entry),
+    .slot_announce(entry_announce),
     .slot_valid(entry_valid),
     .slot_dest(entry_dest),
     .register_data(schedule_data)
@@ -232,14 +242,13 @@ module bag_top
   // column registers
   bag_slot_bcast u_bcast0 (
     .clk(clk_core),
-    .reset(core_reset),
-    .scan_en(scan_en),
     .core_reset_sync(core_reset_sync),
-    .announce(announce),
+    .announce(entry_announce[1:0]),
     .slot_start_in(slot_start),
     .entry_valid(entry_valid[1:0]),
     .entry_dest(entry_dest[1:0]),
     .port_core_reset(port_core_reset[0]),
+    .column_reset(column_reset[0]),
     .slot_announce(slot_announce[1:0]),
     .slot_start(slot_start_column[0]),
     .slot_valid(slot_valid[1:0]),
@@ -248,14 +257,13 @@ module bag_top
 
   bag_slot_bcast u_bcast1 (
     .clk(clk_core),
-    .reset(core_reset),
-    .scan_en(scan_en),
     .core_reset_sync(core_reset_sync),
-    .announce(announce),
+    .announce(entry_announce[3:2]),
     .slot_start_in(slot_start),
     .entry_valid(entry_valid[3:2]),
     .entry_dest(entry_dest[3:2]),
     .port_core_reset(port_core_reset[1]),
+    .column_reset(column_reset[1]),
     .slot_announce(slot_announce[3:2]),
     .slot_start(slot_start_column[1]),
     .slot_valid(slot_valid[3:2]),
@@ -264,14 +272,13 @@ module bag_top
 
   bag_slot_bcast u_bcast2 (
     .clk(clk_core),
-    .reset(core_reset),
-    .scan_en(scan_en),
     .core_reset_sync(core_reset_sync),
-    .announce(announce),
+    .announce(entry_announce[5:4]),
     .slot_start_in(slot_start),
     .entry_valid(entry_valid[5:4]),
     .entry_dest(entry_dest[5:4]),
     .port_core_reset(port_core_reset[2]),
+    .column_reset(column_reset[2]),
     .slot_announce(slot_announce[5:4]),
     .slot_start(slot_start_column[2]),
     .slot_valid(slot_valid[5:4]),
@@ -280,14 +287,13 @@ module bag_top
 
   bag_slot_bcast u_bcast3 (
     .clk(clk_core),
-    .reset(core_reset),
-    .scan_en(scan_en),
     .core_reset_sync(core_reset_sync),
-    .announce(announce),
+    .announce(entry_announce[7:6]),
     .slot_start_in(slot_start),
     .entry_valid(entry_valid[7:6]),
     .entry_dest(entry_dest[7:6]),
     .port_core_reset(port_core_reset[3]),
+    .column_reset(column_reset[3]),
     .slot_announce(slot_announce[7:6]),
     .slot_start(slot_start_column[3]),
     .slot_valid(slot_valid[7:6]),
@@ -316,121 +322,130 @@ module bag_top
     .timer_running(timer_running),
     .timer_realigning(timer_realigning),
     .sync_mismatch(sync_mismatch),
-    .announce(announce),
     .schedule_write(schedule_write),
+    .schedule_read(schedule_read),
     .schedule_entry(schedule_entry),
     .schedule_port(schedule_port),
     .schedule_data(schedule_data),
     .pad_write(pad_write),
     .early_close_write(early_close_write),
+    .pad_read(pad_read),
+    .early_close_read(early_close_read),
     .write_data(register_write_data),
-    .pad_words(pad_words),
-    .early_closes(early_closes)
+    .counter_data(counter_data)
   );
 
   // event counters
   bag_counters u_counters0 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[0]),
     .scan_en(scan_en),
     .pad_event(pad_event[0]),
     .early_close_event(early_close_event[0]),
     .pad_write(pad_write[0]),
     .early_close_write(early_close_write[0]),
+    .pad_read(pad_read[0]),
+    .early_close_read(early_close_read[0]),
     .write_data(register_write_data),
-    .pad_words(pad_words[0]),
-    .early_closes(early_closes[0])
+    .read_data(counter_data[0])
   );
 
   bag_counters u_counters1 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[0]),
     .scan_en(scan_en),
     .pad_event(pad_event[1]),
     .early_close_event(early_close_event[1]),
     .pad_write(pad_write[1]),
     .early_close_write(early_close_write[1]),
+    .pad_read(pad_read[1]),
+    .early_close_read(early_close_read[1]),
     .write_data(register_write_data),
-    .pad_words(pad_words[1]),
-    .early_closes(early_closes[1])
+    .read_data(counter_data[1])
   );
 
   bag_counters u_counters2 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[1]),
     .scan_en(scan_en),
     .pad_event(pad_event[2]),
     .early_close_event(early_close_event[2]),
     .pad_write(pad_write[2]),
     .early_close_write(early_close_write[2]),
+    .pad_read(pad_read[2]),
+    .early_close_read(early_close_read[2]),
     .write_data(register_write_data),
-    .pad_words(pad_words[2]),
-    .early_closes(early_closes[2])
+    .read_data(counter_data[2])
   );
 
   bag_counters u_counters3 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[1]),
     .scan_en(scan_en),
     .pad_event(pad_event[3]),
     .early_close_event(early_close_event[3]),
     .pad_write(pad_write[3]),
     .early_close_write(early_close_write[3]),
+    .pad_read(pad_read[3]),
+    .early_close_read(early_close_read[3]),
     .write_data(register_write_data),
-    .pad_words(pad_words[3]),
-    .early_closes(early_closes[3])
+    .read_data(counter_data[3])
   );
 
   bag_counters u_counters4 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[2]),
     .scan_en(scan_en),
     .pad_event(pad_event[4]),
     .early_close_event(early_close_event[4]),
     .pad_write(pad_write[4]),
     .early_close_write(early_close_write[4]),
+    .pad_read(pad_read[4]),
+    .early_close_read(early_close_read[4]),
     .write_data(register_write_data),
-    .pad_words(pad_words[4]),
-    .early_closes(early_closes[4])
+    .read_data(counter_data[4])
   );
 
   bag_counters u_counters5 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[2]),
     .scan_en(scan_en),
     .pad_event(pad_event[5]),
     .early_close_event(early_close_event[5]),
     .pad_write(pad_write[5]),
     .early_close_write(early_close_write[5]),
+    .pad_read(pad_read[5]),
+    .early_close_read(early_close_read[5]),
     .write_data(register_write_data),
-    .pad_words(pad_words[5]),
-    .early_closes(early_closes[5])
+    .read_data(counter_data[5])
   );
 
   bag_counters u_counters6 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[3]),
     .scan_en(scan_en),
     .pad_event(pad_event[6]),
     .early_close_event(early_close_event[6]),
     .pad_write(pad_write[6]),
     .early_close_write(early_close_write[6]),
+    .pad_read(pad_read[6]),
+    .early_close_read(early_close_read[6]),
     .write_data(register_write_data),
-    .pad_words(pad_words[6]),
-    .early_closes(early_closes[6])
+    .read_data(counter_data[6])
   );
 
   bag_counters u_counters7 (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(column_reset[3]),
     .scan_en(scan_en),
     .pad_event(pad_event[7]),
     .early_close_event(early_close_event[7]),
     .pad_write(pad_write[7]),
     .early_close_write(early_close_write[7]),
+    .pad_read(pad_read[7]),
+    .early_close_read(early_close_read[7]),
     .write_data(register_write_data),
-    .pad_words(pad_words[7]),
-    .early_closes(early_closes[7])
+    .read_data(counter_data[7])
   );
 
   // port partitions

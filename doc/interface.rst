@@ -7,7 +7,7 @@ specification.
 
 We number core cycles from one rising edge of ``clk_core`` to the next. An input that the testbench drives in
 cycle ``x`` is sampled at the edge that ends cycle ``x``. A register that is loaded at that edge shows its new
-value in cycle ``x+1``. Sizes below are given for ``NUM_DEST`` = 8, where a region (``R``) is 32 words.
+value in cycle ``x+1``. Sizes below are given for ``NUM_DEST`` = 10, where a region (``R``) is 25 words.
 In general ``R = floor(256 / NUM_DEST)``.
 
 Top-level ports
@@ -280,8 +280,8 @@ Port partition registers (unit 0 to 7, one set per port)
 ======= ======================== ====== ============ =================================================
 Address Name                     Access Reset        Meaning
 ======= ======================== ====== ============ =================================================
-0x0000  payload                  RW     ``R`` (32)   slot payload ``P`` in words, 5:0. Accepts
-                                                     ``ceil(R/2)`` to ``R`` (16 to 32)
+0x0000  payload                  RW     ``R`` (25)   slot payload ``P`` in words, 5:0. Accepts
+                                                     ``ceil(R/2)`` to ``R`` (13 to 25)
 0x0001  min_words                RW     0            minimum frame payload ``M`` in words, 5:0.
                                                      Accepts 0 to ``R``
 0x0002  oversize_errors          RW     0            packets dropped as oversize
@@ -300,7 +300,7 @@ Address        Name               Access Reset       Meaning
 0x0001         control            RW     0           bit 0: slot timer enable
 0x0002         schedule_length    RW     64          ``L`` in bits 6:0, 1 to 64
 0x0003         guard_cycles       RW     8           ``G`` in bits 7:0, 2 to 255
-0x0004         window_cycles      RW     64          ``Wn`` in bits 11:0, ``R+2`` (34) to 4095
+0x0004         window_cycles      RW     64          ``Wn`` in bits 11:0, ``R+2`` (27) to 4095
 0x0005         status             RO     0           bit 0: timer running; bit 1: realignment in progress
 0x0006         sync_mismatches    RW     0           ``ts_sync`` pulses that disagreed
 0x0010+p       pad_words          RW     0           pad words sent by port ``p``

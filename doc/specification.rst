@@ -39,8 +39,8 @@ synchronizer) and ``bag_reset_sync`` keep every kit cell out of the functional R
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``NUM_DEST`` sets the destination queues per port. The plan is 8 and 6 to 10 is accepted. A region holds
-``R = floor(256 / NUM_DEST)`` words, 32 at 8. The slot payload ``P`` accepts ``ceil(R/2)`` to ``R`` words, so any
+``NUM_DEST`` sets the destination queues per port. The plan was 8, with 6 to 10 accepted, and the first synthesis
+set it to 10 (see Size). A region holds ``R = floor(256 / NUM_DEST)`` words, 25 at 10. The slot payload ``P`` accepts ``ceil(R/2)`` to ``R`` words, so any
 two consecutive sealed bursts hold more than ``P`` words between them, and a region holds at most three sealed
 bursts. The queue of sealed bursts is three deep for that reason. The queue can still fill when packets are
 dropped after an early close (a bad packet seals a burst and then leaves no words behind), so a full queue holds

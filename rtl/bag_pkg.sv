@@ -3,7 +3,7 @@ package bag_pkg;
 
   // sizes
   localparam int NUM_PORTS = 8;
-  localparam int NUM_DEST = 8;
+  localparam int NUM_DEST = 10;
   localparam int BUFFER_WORDS = 256;
   localparam int REGION_WORDS = BUFFER_WORDS / NUM_DEST;
   localparam int PAYLOAD_MIN = (REGION_WORDS + 1) / 2;

@@ -1663,7 +1663,7 @@ module bag_tb;
     expect_rejected(1'b1, UNIT_TOP, TOP_REG_GUARD_CYCLES, 32'h0000_0101);
     expect_rejected(1'b1, UNIT_TOP, TOP_REG_WINDOW_CYCLES, 32'h0000_1000);
     expect_rejected(1'b1, 4'd2, PORT_REG_PAYLOAD, 32'h0000_0140);
-    expect_rejected(1'b1, UNIT_TOP, schedule_address(9, 6), 32'h0000_0009);
+    expect_rejected(1'b1, UNIT_TOP, schedule_address(9, 6), 32'(NUM_DEST));
     register_read(UNIT_TOP, schedule_address(9, 6));
     register_write(UNIT_TOP, TOP_REG_SYNC_MISMATCHES, 32'd0);
 
@@ -1801,7 +1801,7 @@ module bag_tb;
     generator_burst_max = 30;
     generator_gap_max = 2;
     for (int port = 1; port < NUM_PORTS; port++) begin
-      set_generator(8'(1 << port), (port % 2 == 1) ? 8'(1 << ((port + 1) % NUM_DEST)) : scheduled_dests(port),
+      set_generator(8'(1 << port), (port % 2 == 1) ? NUM_DEST'(1) << ((port + 1) % NUM_DEST) : scheduled_dests(port),
                     (port < 4) ? 4 : PAYLOAD_MIN);
     end
     wait_port_idle(0, 20000);
@@ -1924,7 +1924,7 @@ module bag_tb;
       register_write(UNIT_TOP, schedule_address(63, port), {27'd0, 1'b1, 4'd2});
       register_write(UNIT_TOP, schedule_address(10, port), {27'd0, 1'b0, 4'd3});
       register_write(UNIT_TOP, schedule_address(11, port + 1), {27'd0, 1'b0, 4'd0});
-      set_generator(8'(1 << port), 8'b0000_1111, 6);
+      set_generator(8'(1 << port), NUM_DEST'(4'b1111), 6);
     end
     start_timer(3, 1'b1);
     wait_core(3000);

@@ -51,4 +51,4 @@ doc/images/bag_top_placed.png: $(BAG_TOP_BUILD)/4_place.odb flow/bag_top/image.t
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BAG_TOP_BUILD=$(BAG_TOP_BUILD) BAG_PORT_LEF=$(BAG_PORT_LEF) BAG_TOP_IMAGE=$(BAG_TOP_BUILD)/placed.png \
 	  openroad -exit -no_init flow/bag_top/image.tcl > $(BAG_TOP_BUILD)/image.log 2>&1
-	convert $(BAG_TOP_BUILD)/placed.png -resize 1600x $@
+	convert $(BAG_TOP_BUILD)/placed.png -resize 1000x -colors 64 $@

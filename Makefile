@@ -28,6 +28,14 @@ four_state:
 scan_shift: $(BAG_PORT_BUILD)/5_place.odb
 	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(BAG_PORT_BUILD)/5_place.def --build build/checks/scan_shift
 
+# the same checks on other inputs, for the run on bad inputs
+.PHONY: four_state_on scan_shift_on
+four_state_on:
+	python3 scripts/four_state.py --simulator '$(SIMULATE_CHECK)' --rtl $(RTL) --build $(BUILD_CHECK) --seeds 1
+
+scan_shift_on:
+	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(DEF) --build $(BUILD_CHECK)
+
 withdrawn_macro:
 	python3 scripts/check_withdrawn_macro.py
 

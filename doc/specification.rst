@@ -188,3 +188,73 @@ The ring reaches nine units: the eight port partitions (unit 0 to 7), each with 
 payload, three error counters and port number, and the top (unit 8), with the slot timer's settings and status,
 the sync mismatch counter, the pad-word and early-close counters of each port, and the 512 schedule words. The
 addresses and fields are in the Shangqiu-BAG interface document, section Registers.
+
+Size
+----
+
+The first synthesis counted the partition at 21,313 cells with eight destinations, and we measured about 420 to
+620 cells for each destination (run r01). Ten destinations come nearest the planned 24,000 and were chosen. The
+plan's figures are corrected to what synthesis gives:
+
+=========================== ============== ==================================================================
+Item                        Cells          Notes
+=========================== ============== ==================================================================
+Partition, synthesis        22,549         7,107 registers, 16 macros; r01
+Partition, placed           about 26,000   with 1,163 port buffers and repair buffers; r05
+Top's own, synthesis        15,099         4,320 registers; r05
+Top's own, placed           24,179         with about 9,080 port buffers; r05
+Block                       about 232,000  placed, against the planned 208,000
+=========================== ============== ==================================================================
+
+About 3,900 cells of each partition are inverters, because the only scan flop of the kit (``SDFHx*``) has an
+inverted output and synthesis keeps every register in its own polarity. Another 5% goes to keeping every
+synthesis step provable for the equivalence check. The top's spine pipeline (r03) added about 900 registers.
+
+Floorplan
+---------
+
+The die is 624.9 x 312.7 um (2:1). The eight partitions sit in two rows of four, all in orientation R0, with
+10.8 um channels between neighbours and a 40.5 um spine between the rows. Column ``c`` holds port ``2c`` in the
+south row and ``2c+1`` in the north row, so the ingress pin groups (south edge) and egress pin groups (north
+edge) run in port order from west to east. The slot timer, schedule and ring master sit at the spine's west
+end by the slot-timing and ring pins, and each column's slot broadcast and counters sit in the spine at that
+column.
+
+Each partition core is 136.5 x 124.2 um, sized for 52% of cells and macros from the synthesized area (4,324 um2
+of cells at scan size and 4,494 um2 of macros). The sixteen macros (8.36 x 33.6 um, pins on one long edge on
+M4) form a centred block of two rows, bank 0 south and bank 1 north, each row four face-to-face pairs whose pins
+share a 6 um channel. Ingress pins are on the south edge and egress pins on the north edge, each in bit order,
+and the clock, reset, slot, ring, event and scan pins sit together at the middle of the west edge.
+
+Partitions route on M1 to M6. A third of the M6 tracks over a partition (bands of 1.8 um in every 5.4 um) stay
+free for the top's crossing wires, which run on M6 and M7.
+
+Timing budget
+-------------
+
+At SS the period of 941 ps loses 28 ps of uncertainty, 60 to 87 ps of scan-flop clock-to-output, 25 ps of
+setup, about 40 ps of derate and about 30 ps of skew, which leaves about 740 ps of logic and wire per stage.
+The SRAM read uses 218 ps (240 ps derated) plus the steering, so it has over 500 ps to spare.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the top's own registers. The top delivers each partition's
+clock pin early by the partition's insertion delay, so that the partition's port registers land within 30 ps
+of that mean. We assume at most 200 ps of insertion inside a partition at SS. The top's port buffer and the
+unbuffered crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus
+95 ps of wire and 30 ps of clock offset:
+
+=============================== ================== ================== ========================================
+Partition ports                 Input delay (max)  Output delay (max)  Minimum
+=============================== ================== ================== ========================================
+``ig_*``                        550 ps             550 ps (tready)    -10 ps (20 ps of buffer at FF less 30)
+``eg_*``                                           500 ps             -10 ps
+slot, reset, events             282 ps                                -10 ps
+ring                            4 ns               4 ns               0
+scan                            30% of the period  30% of the period  0
+=============================== ================== ================== ========================================
+
+At FF with a minimum input delay of 0 at the top, a near-row ingress input holds only while the partition's
+port registers are at most about 24 ps later than the top's mean, so the top's tree must not deliver the
+partitions late.

@@ -23,6 +23,7 @@ KINDS = [
     ("BUF", "buffer"),
     ("HB", "buffer"),
     ("INV", "inverter"),
+    ("CKINVDC", "inverter"),
     ("TIEHI", "tie_high"),
     ("TIELO", "tie_low"),
 ]

@@ -10,7 +10,7 @@ bag_port_synth: $(BAG_PORT_BUILD)/synth.v
 bag_port_floorplan: $(BAG_PORT_BUILD)/3_pdn.odb
 bag_port_place: $(BAG_PORT_BUILD)/5_place.odb
 
-$(BAG_PORT_BUILD)/synth.v: $(BAG_PORT_RTL) $(BAG_PORT_SDC) tools/synth.tcl designs/bag_port.json
+$(BAG_PORT_BUILD)/synth.v: $(call content,bag_port_synth,$(BAG_PORT_RTL) $(BAG_PORT_SDC) tools/synth.tcl designs/bag_port.json)
 	mkdir -p $(BAG_PORT_BUILD)
 	$(SYNTHESIZE) bag_port $(BAG_PORT_BUILD) $(BAG_PORT_SDC) $(TOOL_THREADS) $(BAG_PORT_RTL) > $(BAG_PORT_BUILD)/synth.log 2>&1
 	grep -E 'FLOW-040|FLOW-046' $(BAG_PORT_BUILD)/synth.log
@@ -20,11 +20,11 @@ $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_BUILD := $(BAG_PORT_BUILD)
 $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_THREADS := $(TOOL_THREADS)
 $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_SDC := $(BAG_PORT_SDC)
 
-$(BAG_PORT_BUILD)/1_floorplan.odb: $(BAG_PORT_BUILD)/synth.v flow/bag_port/floorplan.tcl
-$(BAG_PORT_BUILD)/2_taps.odb: $(BAG_PORT_BUILD)/1_floorplan.odb flow/bag_port/taps.tcl
-$(BAG_PORT_BUILD)/3_pdn.odb: $(BAG_PORT_BUILD)/2_taps.odb flow/bag_port/pdn.tcl
-$(BAG_PORT_BUILD)/4_scan.odb: $(BAG_PORT_BUILD)/3_pdn.odb flow/bag_port/scan.tcl
-$(BAG_PORT_BUILD)/5_place.odb: $(BAG_PORT_BUILD)/4_scan.odb flow/bag_port/place.tcl $(BAG_PORT_SDC)
+$(BAG_PORT_BUILD)/1_floorplan.odb: $(BAG_PORT_BUILD)/synth.v $(call content,bag_port_1_floorplan,flow/bag_port/floorplan.tcl)
+$(BAG_PORT_BUILD)/2_taps.odb: $(BAG_PORT_BUILD)/1_floorplan.odb $(call content,bag_port_2_taps,flow/bag_port/taps.tcl)
+$(BAG_PORT_BUILD)/3_pdn.odb: $(BAG_PORT_BUILD)/2_taps.odb $(call content,bag_port_3_pdn,flow/bag_port/pdn.tcl)
+$(BAG_PORT_BUILD)/4_scan.odb: $(BAG_PORT_BUILD)/3_pdn.odb $(call content,bag_port_4_scan,flow/bag_port/scan.tcl)
+$(BAG_PORT_BUILD)/5_place.odb: $(BAG_PORT_BUILD)/4_scan.odb $(call content,bag_port_5_place,flow/bag_port/place.tcl $(BAG_PORT_SDC))
 
 $(BAG_PORT_BUILD)/%.odb:
 	$(LAYOUT) flow/bag_port/$(word 2,$(subst _, ,$*)).tcl > $(BAG_PORT_BUILD)/$*.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/$*.log; exit 1)
@@ -53,13 +53,13 @@ BAG_PORT_LIB := $(BAG_PORT_BUILD)/bag_port_ss.lib
 .PHONY: bag_port_views
 bag_port_views: $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_tt.lib $(BAG_PORT_BUILD)/bag_port_ff.lib
 
-$(BAG_PORT_BUILD)/views.sdc: $(BAG_PORT_SDC)
+$(BAG_PORT_BUILD)/views.sdc: $(call content,bag_port_views_sdc,$(BAG_PORT_SDC))
 	mkdir -p $(BAG_PORT_BUILD)
 	grep -v set_driving_cell $(BAG_PORT_SDC) > $@
 
 $(BAG_PORT_BUILD)/bag_port.lef: $(BAG_PORT_BUILD)/bag_port_ss.lib
 
-$(BAG_PORT_BUILD)/bag_port_%.lib: $(BAG_PORT_BUILD)/$(BAG_PORT_VIEW_SOURCE).odb $(BAG_PORT_BUILD)/views.sdc flow/bag_port/views.tcl
+$(BAG_PORT_BUILD)/bag_port_%.lib: $(BAG_PORT_BUILD)/$(BAG_PORT_VIEW_SOURCE).odb $(BAG_PORT_BUILD)/views.sdc $(call content,bag_port_views,flow/bag_port/views.tcl)
 	BAG_PORT_BUILD=$(BAG_PORT_BUILD) BAG_PORT_THREADS=$(TOOL_THREADS) BAG_PORT_VIEW_SOURCE=$(BAG_PORT_VIEW_SOURCE) \
 	  BAG_PORT_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(LAYOUT) flow/bag_port/views.tcl > $(BAG_PORT_BUILD)/views_$*.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/views_$*.log; exit 1)

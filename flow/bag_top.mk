@@ -14,7 +14,7 @@ bag_top_synth: $(BAG_TOP_BUILD)/synth.v
 bag_top_floorplan: $(BAG_TOP_BUILD)/3_pdn.odb
 bag_top_place: $(BAG_TOP_BUILD)/4_place.odb
 
-$(BAG_TOP_BUILD)/synth.v: $(BAG_TOP_RTL) $(BAG_TOP_SDC) tools/synth.tcl design.json
+$(BAG_TOP_BUILD)/synth.v: $(call content,bag_top_synth,$(BAG_TOP_RTL) $(BAG_TOP_SDC) tools/synth.tcl design.json)
 	mkdir -p $(BAG_TOP_BUILD)
 	SYNTH_BLACKBOXES=bag_port $(SYNTHESIZE) bag_top $(BAG_TOP_BUILD) $(BAG_TOP_SDC) $(TOOL_THREADS) $(BAG_TOP_RTL) > $(BAG_TOP_BUILD)/synth.log 2>&1
 	grep -E 'FLOW-040|FLOW-046' $(BAG_TOP_BUILD)/synth.log
@@ -29,20 +29,20 @@ $(BAG_TOP_BUILD)/%.odb: export BAG_TOP_SDC := $(BAG_TOP_SDC)
 $(BAG_TOP_BUILD)/%.odb: export BAG_PORT_LEF := $(BAG_PORT_LEF)
 $(BAG_TOP_BUILD)/%.odb: export BAG_PORT_LIB := $(BAG_PORT_LIB)
 
-$(BAG_TOP_BUILD)/1_floorplan.odb: $(BAG_TOP_BUILD)/synth.v flow/bag_top/floorplan.tcl $(BAG_PORT_LEF) $(BAG_PORT_LIB)
-$(BAG_TOP_BUILD)/2_taps.odb: $(BAG_TOP_BUILD)/1_floorplan.odb flow/bag_top/taps.tcl
-$(BAG_TOP_BUILD)/3_pdn.odb: $(BAG_TOP_BUILD)/2_taps.odb flow/bag_top/pdn.tcl
-$(BAG_TOP_BUILD)/4_place.odb: $(BAG_TOP_BUILD)/3_pdn.odb flow/bag_top/place.tcl $(BAG_TOP_SDC) $(BAG_PORT_LIB)
+$(BAG_TOP_BUILD)/1_floorplan.odb: $(BAG_TOP_BUILD)/synth.v $(BAG_PORT_LEF) $(BAG_PORT_LIB) $(call content,bag_top_1_floorplan,flow/bag_top/floorplan.tcl $(BAG_PORT_LEF) $(BAG_PORT_LIB))
+$(BAG_TOP_BUILD)/2_taps.odb: $(BAG_TOP_BUILD)/1_floorplan.odb $(call content,bag_top_2_taps,flow/bag_top/taps.tcl)
+$(BAG_TOP_BUILD)/3_pdn.odb: $(BAG_TOP_BUILD)/2_taps.odb $(call content,bag_top_3_pdn,flow/bag_top/pdn.tcl)
+$(BAG_TOP_BUILD)/4_place.odb: $(BAG_TOP_BUILD)/3_pdn.odb $(BAG_PORT_LIB) $(call content,bag_top_4_place,flow/bag_top/place.tcl $(BAG_TOP_SDC) $(BAG_PORT_LIB))
 
 $(BAG_TOP_BUILD)/%.odb:
 	$(LAYOUT) flow/bag_top/$(word 2,$(subst _, ,$*)).tcl > $(BAG_TOP_BUILD)/$*.log 2>&1 || (tail -20 $(BAG_TOP_BUILD)/$*.log; exit 1)
 
 # checks of the top: early sign-off on the synthesized netlist (CI) and on the placed top
 .PHONY: bag_top_check_synth
-bag_top_check_synth: $(BAG_TOP_BUILD)/synth.v
+bag_top_check_synth: $(BAG_TOP_BUILD)/synth.v bag_port_views
 	signoff run signoff/bag_top.toml --early $(BAG_TOP_BUILD)/synth.v --out build/signoff/bag_top.early_synth
 
-bag_top_check: $(BAG_TOP_BUILD)/4_place.odb
+bag_top_check: $(BAG_TOP_BUILD)/4_place.odb bag_port_views
 	signoff run signoff/bag_top.toml --early $(BAG_TOP_BUILD)/4_place.def --out build/signoff/bag_top.early
 
 bag_top_image: doc/images/bag_top_placed.png

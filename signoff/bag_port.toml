@@ -92,6 +92,28 @@ output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# register access from the ring: four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the four-phase register handshake, each through bag_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "held by the ring side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_read_data"]
+reason = "held by the core side from before the acknowledge rises until the request falls"
+
+# the core domain's local reset, seen by the ring side through bag_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+reason = "the ring side learns of a core reset through a synchronizer and answers with status 1"
+
 # port_id is tied at the top and never changes.
 [[crossing]]
 scheme = "static"

@@ -15,6 +15,41 @@ sdc = ["constraints/bag_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/bag_top.shift.sdc"]
 
+# asynchronous reset pins, each through its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset pin, sampled by bag_reset_sync in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "asynchronous ring reset pin, sampled by bag_reset_sync in clk_ring"
+
+# register access to the top from the ring station: four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.request", "u_ring_master.ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through bag_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.frame"]
+reason = "the request's address, data and write bit are held in the frame register from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.core_reply_data", "u_ring_master.core_reject"]
+reason = "held by the core side from before the acknowledge rises until the request falls"
+
+# the core domain's local reset, seen by the ring station through bag_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+reason = "the ring station learns of a core reset through a synchronizer and answers with status 1"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

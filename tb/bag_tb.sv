@@ -345,6 +345,23 @@ module bag_tb;
   int tokens [NUM_PORTS][NUM_DEST];
   int burst_left [NUM_PORTS];
 
+  // Runs of one- and two-word packets to each destination, each run ended by a packet of about the
+  // payload, so that most packets close the burst before them and the regions fill with words whose tags
+  // differ from their neighbours'.
+  logic generator_alternate = 1'b0;
+  int short_left [NUM_PORTS][NUM_DEST];
+
+  function automatic int alternate_words(int port, int dest);
+    int payload;
+    payload = model.payload[port];
+    if (short_left[port][dest] > 0) begin
+      short_left[port][dest]--;
+      return random_range(1, 2);
+    end
+    short_left[port][dest] = random_range(4, 16);
+    return random_range(payload - 1, payload);
+  endfunction
+
   function automatic int generator_length(int port);
     int max_bytes;
     int draw;
@@ -386,6 +403,7 @@ module bag_tb;
     end
     if (tokens_on) tokens[port][dest] = tokens[port][dest] - words;
     burst_left[port]--;
+    if (generator_alternate) length = 64 * alternate_words(port, dest) - random_range(0, 63);
 
     packet = make_packet(dest, length);
     packet.idle_before = idle;
@@ -1497,6 +1515,27 @@ module bag_tb;
     send_good(port, (dest + 2) % NUM_DEST, 64);
   endtask
 
+  // Packets that are dropped or released as length errors, for a port that has no slot
+  task automatic send_drop_set(int port);
+    packet_t packet;
+    packet = make_packet(NUM_DEST + port % (16 - NUM_DEST), 64 * (port + 1));
+    send_packet(port, packet);
+    packet = make_packet(port % NUM_DEST, 0);
+    packet.beats = 1 + port % 3;
+    send_packet(port, packet);
+    packet = make_packet((port + 1) % NUM_DEST, 64 * model.payload[port] + 1 + port);
+    send_packet(port, packet);
+    packet = make_packet((port + 2) % NUM_DEST, 130 + port);
+    packet.final_keep = keep_of(131 + port);
+    send_packet(port, packet);
+    packet = make_packet((port + 3) % NUM_DEST, 200);
+    packet.beats = 2;
+    send_packet(port, packet);
+    packet = make_packet((port + 4) % NUM_DEST, 64 * (port + 2));
+    packet.beats = port + 4;
+    send_packet(port, packet);
+  endtask
+
   task automatic test_errors();
     packet_t packet;
     longint first;
@@ -1510,6 +1549,7 @@ module bag_tb;
         send_oversize(port, (port + 3 * round) % NUM_DEST);
         send_error_set(port, (port + 1 + round) % NUM_DEST);
       end
+      for (int port = 2; port < NUM_PORTS; port++) send_drop_set(port);
       wait_sources_idle(20000);
       wait_core(400);
     end
@@ -1577,6 +1617,7 @@ module bag_tb;
     wait_core(40);
     check_port_counters(0);
     check_port_counters(1);
+    for (int port = 2; port < NUM_PORTS; port++) register_read(4'(port), PORT_REG_OVERSIZE_ERRORS + 16'(port % 3));
   endtask
 
   task automatic expect_rejected(input logic write, input logic [3:0] unit, input logic [15:0] address,
@@ -1780,40 +1821,66 @@ module bag_tb;
 
   task automatic test_full_regions();
     packet_t packet;
-    set_timing(8, 40, 2);
-    write_rotation(2, '1, NUM_DEST);
-    register_write(4'd0, PORT_REG_PAYLOAD, 32'd20);
-    register_write(4'd2, PORT_REG_PAYLOAD, 32'(PAYLOAD_MIN));
-    register_write(4'd4, PORT_REG_PAYLOAD, 32'd24);
-    register_write(4'd6, PORT_REG_MIN_WORDS, 32'd12);
+
+    // Every port drains every destination once per rotation, at its own payload and minimum. A payload
+    // of at most R - 3 leaves room for three one-word bursts and a packet of the whole payload.
+    set_timing(8, WINDOW_MIN, NUM_DEST);
+    write_rotation(NUM_DEST, '1, NUM_DEST);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      register_write(4'(port), PORT_REG_PAYLOAD, 32'(PAYLOAD_MIN + (3 * port + seed) % (R - 2 - PAYLOAD_MIN)));
+      register_write(4'(port), PORT_REG_MIN_WORDS, 32'(3 + (7 * port + seed) % (R - 3)));
+    end
     start_timer(4, 1'b1);
 
-    // seven one-word packets, then 18 and 7 words: two early closes while the first burst waits
-    for (int round = 0; round < 3; round++) begin
-      for (int count = 0; count < 7; count++) send_good(0, 1, 64);
-      send_good(0, 1, 18 * 64);
-      send_good(0, 1, 7 * 64 - 5);
-      for (int count = 0; count < 6; count++) send_good(0, 1, 64 * random_range(1, 6));
-      send_good(0, 0, 64);
+    // One good word and a bad packet that claims the whole payload, four times to every destination.
+    // Each bad packet closes the burst of one word before it and is then released, so the queue reaches
+    // three, the fourth waits for the queue, and the slots pop the queue with no push beside them.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int step = 0; step < NUM_DEST; step++) begin
+        int dest;
+        dest = (port + step) % NUM_DEST;
+        for (int round = 0; round < 4; round++) begin
+          send_good(port, dest, 64 - random_range(0, 63));
+          packet = make_packet(dest, 64 * model.payload[port] - random_range(0, 63));
+          packet.beats = 2;
+          send_packet(port, packet);
+        end
+        send_good(port, dest, 64);
+      end
     end
+    wait_sources_idle(40000);
 
-    // the other ports saturate one or two destinations with long bursts
-    generator_burst_max = 30;
-    generator_gap_max = 2;
-    for (int port = 1; port < NUM_PORTS; port++) begin
-      set_generator(8'(1 << port), (port % 2 == 1) ? NUM_DEST'(1) << ((port + 1) % NUM_DEST) : scheduled_dests(port),
-                    (port < 4) ? 4 : PAYLOAD_MIN);
+    // seven one-word packets, then a payload less two and seven words: two early closes while the first
+    // burst waits
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int round = 0; round < 2; round++) begin
+        int dest;
+        dest = (port + 3 * round) % NUM_DEST;
+        for (int count = 0; count < 7; count++) send_good(port, dest, 64);
+        send_good(port, dest, 64 * (model.payload[port] - 2));
+        send_good(port, dest, 7 * 64 - 5);
+        for (int count = 0; count < 4; count++) send_good(port, dest, 64 * random_range(1, 6));
+      end
     end
-    wait_port_idle(0, 20000);
-    for (int count = 0; count < 40; count++) send_good(0, 1, 64 * random_range(1, 20));
-    wait_core(4000);
+    wait_sources_idle(20000);
+
+    // short and long packets to every destination with no gaps, so that every region fills, wraps and
+    // waits while later words of the region are rewritten
+    generator_alternate = 1'b1;
+    generator_burst_max = 40;
+    generator_gap_max = 0;
+    set_generator('1, '1, R);
+    wait_core(traffic_cycles > 0 ? traffic_cycles : 8000);
     stop_traffic();
     wait_drained(40000);
+    generator_alternate = 1'b0;
+
     for (int port = 0; port < NUM_PORTS; port++) begin
       $display("port %0d: %0d stalls, region use up to %0d", port, model.stall_cycles[port], model.max_used[port]);
       if (model.stall_cycles[port] == 0) fail($sformatf("port %0d never waited for room", port));
+      check_top_counters(port);
     end
-    for (int port = 0; port < NUM_PORTS; port += 2) check_top_counters(port);
+    if (model.case_count[7] == 0) fail("no packet waited for a full queue");
   endtask
 
   function automatic void pulse_at(longint at_cycle);
@@ -1826,6 +1893,19 @@ module bag_tb;
     int total;
     total = model.guard_cycles + model.window_cycles;
     wait_slot_cycle((slot_cycle + total - 2) % total, -1);
+    pulse_at(core_cycle + 1);
+    wait_core(2);
+  endtask
+
+  // a pulse that the timer sees in the last cycle of the slot that a realignment finishes
+  task automatic pulse_when_finishing();
+    longint deadline;
+    deadline = core_cycle + 10000;
+    while (!(model.timer_mode == model.TIMER_FINISHING && model.run_cycle == int'(slot_length()) - 3) &&
+           core_cycle < deadline) begin
+      @(negedge clk_core);
+    end
+    if (core_cycle >= deadline) fail("realignment never reached the end of its slot");
     pulse_at(core_cycle + 1);
     wait_core(2);
   endtask
@@ -1869,6 +1949,11 @@ module bag_tb;
     pulse_when(int'(slot_length()) - 1);
     wait_core(period);
 
+    // again in the last cycle of a slot, but of the slot that a realignment finishes
+    pulse_when(20);
+    pulse_when_finishing();
+    wait_core(period);
+
     // while the running count waits for the phase count
     pulse_when(30);
     while (model.timer_mode != model.TIMER_IDLE) @(negedge clk_core);
@@ -1889,6 +1974,19 @@ module bag_tb;
 
     stop_traffic();
     wait_drained(20000);
+    register_read(UNIT_TOP, TOP_REG_SYNC_MISMATCHES);
+
+    // With one entry every slot is the last of the schedule, so a pulse at the end of any running slot
+    // agrees, but one at the end of a slot that a realignment finishes is still counted.
+    register_write(UNIT_TOP, TOP_REG_CONTROL, 32'd0);
+    timer_on = 1'b0;
+    set_timing(8, 40, 1);
+    start_timer(3, 1'b0);
+    wait_core(2 * slot_length());
+    pulse_when(int'(slot_length()) - 1);
+    pulse_when(20);
+    pulse_when_finishing();
+    wait_core(2 * slot_length());
     register_read(UNIT_TOP, TOP_REG_SYNC_MISMATCHES);
     register_read(UNIT_TOP, TOP_REG_STATUS);
     check_top_counters(0);
@@ -1988,12 +2086,12 @@ module bag_tb;
       if (payload != R) register_write(4'(port), PORT_REG_PAYLOAD, 32'(payload));
       if (minimum != 0) register_write(4'(port + 1), PORT_REG_MIN_WORDS, 32'(minimum));
     end
-    length = random_range(4, 5);
+    length = random_range(3, 4);
     set_timing(guard, window, length);
-    write_rotation(4, '1, NUM_DEST);
-    if (length > 4) begin
+    write_rotation(3, '1, NUM_DEST);
+    if (length > 3) begin
       for (int port = 0; port < NUM_PORTS; port += 3) begin
-        register_write(UNIT_TOP, schedule_address(4, port), {27'd0, random_range(0, 1) == 1, 4'(random_range(0, NUM_DEST - 1))});
+        register_write(UNIT_TOP, schedule_address(3, port), {27'd0, random_range(0, 1) == 1, 4'(random_range(0, NUM_DEST - 1))});
       end
     end
     start_timer(random_range(2, 40), 1'b1);
@@ -2003,7 +2101,7 @@ module bag_tb;
     generator_oversize_percent = 2;
     generator_pause_percent = 15;
     for (int port = 0; port < NUM_PORTS; port++) set_generator(8'(1 << port), scheduled_dests(port), model.payload[port]);
-    wait_core(traffic_cycles > 0 ? traffic_cycles : 6000);
+    wait_core(traffic_cycles > 0 ? traffic_cycles : 4000);
     stop_traffic();
     wait_drained(40000);
     checked = random_range(0, NUM_PORTS - 1);
@@ -2082,7 +2180,10 @@ module bag_tb;
       frame_index[port] = 0;
       frame_eops[port] = 0;
       frame_crc[port] = '0;
-      for (int dest = 0; dest < NUM_DEST; dest++) tokens[port][dest] = 0;
+      for (int dest = 0; dest < NUM_DEST; dest++) begin
+        tokens[port][dest] = 0;
+        short_left[port][dest] = 0;
+      end
     end
     ring_current.bytes = '0;
     ring_current.count = 0;

@@ -127,6 +127,12 @@ request and acknowledge, with the request's address and data held by the ring si
 the core side. Each crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` together
 with ``set_false_path -hold``.
 
+The sixteen macros of a partition take ``clk_core`` from a branch tapped ahead of the register leaves, so that
+they see the clock at least 40 ps before the registers that drive their inputs at the FF corner (70 to 90 ps at
+SS). The macros' 50 ps hold on about 1,300 inputs is then met without a string of hold buffers on each, and the
+read path gains the same time. The write path has hundreds of picoseconds to spare for it. An input still short
+of hold gets a single delay cell.
+
 Resets
 ------
 

@@ -14,6 +14,7 @@ r02   b2cd17a  bag_port      placement      +31.0     0          not timed   0.0
 r03   f0b7b2c  bag_top       placement      -105.6    -4,265.7   +34.5       0.095       n/a    stand-in
 r04   3731cd4  bag_port      placement      -33.3     -66.7      not timed   0.0998      n/a    4,674
 r05   3731cd4  bag_top       placement      -33.0     -112.5     +40.4       0.0953      n/a    see r05
+r06   9a8c794  bag_top       function       n/a       n/a        n/a         n/a         n/a    n/a
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the

@@ -11,6 +11,9 @@ SYNTHESIZE = $(PINNED) gatesyn tools/synth.tcl
 # layout stages: LAYOUT SCRIPT
 LAYOUT = $(PINNED) laypnr -exit
 
+# steps of laypnr's own that the layout stages source where they stand (layout/*.tcl)
+LAYOUT_HOOKS = tools/layout
+
 # simulation of the project's own checks, a command with {files}, {top} and {seed}
 CHECK_THREADS ?= 4
 SIMULATE_CHECK = $(PINNED) poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f {files} --top {top} --seed {seed}

@@ -10,6 +10,7 @@ include tools/tools.mk
 content = $(shell python3 scripts/stamp.py build/stamps/$(1) $(2))
 
 include flow/bag_port.mk
+include flow/bag_port_route.mk
 include flow/bag_top.mk
 
 # function: the locked limits, design.json, the bench on the RTL, and the mutants

@@ -78,6 +78,8 @@ def main():
         log = WORK / (re.sub(r"\W+", "_", name) + ".log")
         with open(log, "w") as stream:
             status = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT).returncode
+        # the planted macro must not stay where the real check looks
+        shutil.rmtree(WORK / "withdrawn", ignore_errors=True)
         last = (log.read_text(errors="replace").strip().splitlines() or [""])[-1]
         if status != 0:
             passed += 1

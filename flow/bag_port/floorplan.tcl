@@ -66,6 +66,20 @@ set bank_pitch [expr {2.16 * ceil($macro_height / 2.16)}]
 set block_height [expr {$bank_pitch + $macro_height}]
 set block_y [expr {2.16 * round(($margin + ($core_height - $block_height) / 2) / 2.16)}]
 
+# The router reaches the macro pins, a strip 24 nm wide along the pin edge, from the M5 tracks (pitch
+# 48 nm). Where the nearest track lay 6, 12 or 24 nm inside the west edge of an R0 macro, detailed
+# routing left 300 to 900 violations at that macro; at 18 nm its pins routed clean. Each R0 macro is
+# moved east by whole sites, at most 0.38 um, which widens its pair's channel, to put a track 18 nm
+# inside its edge. The mirrored macros routed clean where they stand.
+proc pin_track_shift {x orientation} {
+  if {$orientation ne "R0"} { return 0.0 }
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set shift [expr {$sites * 0.054}]
+    if {round(1000 * (0.012 - $x - $shift)) % 48 == 18} { return $shift }
+  }
+  error "floorplan: no site step puts an M5 track 18 nm inside the macro at $x"
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
@@ -80,6 +94,7 @@ foreach inst [$block getInsts] {
     set orientation R0
   }
   set x [expr {$margin + $site_width * round(($x - $margin) / $site_width)}]
+  set x [expr {$x + [pin_track_shift $x $orientation]}]
   set y [expr {$block_y + $bank * $bank_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -126,19 +141,21 @@ foreach group {clk_core core_reset_in port_id* slot_announce slot_start slot_val
 }
 
 # Pins go on every fourth M5 track (0.192 um) and every sixth M4 track (0.288 um), centred on their edge.
+# Each pin's centre lies half its length inside the die, so that the whole pin is inside the die and
+# touches its edge.
 set m5_pitch 0.048
 set m5_offset 0.012
 set step [expr {4 * $m5_pitch}]
 set start [expr {$m5_offset + $m5_pitch * round(($die_width - $step * ([llength $south] - 1)) / 2 / $m5_pitch)}]
 set i 0
 foreach name $south {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$start + $i * $step}] 0] -pin_size {0.024 0.288}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$start + $i * $step}] 0.144] -pin_size {0.024 0.288}
   incr i
 }
 set start [expr {$m5_offset + $m5_pitch * round(($die_width - $step * ([llength $north] - 1)) / 2 / $m5_pitch)}]
 set i 0
 foreach name $north {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$start + $i * $step}] $die_height] -pin_size {0.024 0.288}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$start + $i * $step}] [expr {$die_height - 0.144}]] -pin_size {0.024 0.288}
   incr i
 }
 set m4_pitch 0.048
@@ -147,7 +164,7 @@ set step [expr {6 * $m4_pitch}]
 set start [expr {$m4_offset + $m4_pitch * round(($die_height + $step * ([llength $west] - 1)) / 2 / $m4_pitch)}]
 set i 0
 foreach name $west {
-  place_pin -pin_name $name -layer M4 -location [list 0 [expr {$start - $i * $step}]] -pin_size {0.288 0.024}
+  place_pin -pin_name $name -layer M4 -location [list 0.144 [expr {$start - $i * $step}]] -pin_size {0.288 0.024}
   incr i
 }
 if {[llength $south] + [llength $north] + [llength $west] != [llength [$block getBTerms]]} {

@@ -29,6 +29,14 @@ buffer_ports -inputs -outputs
 # clock gate, its buffer tree, since buffer_ports leaves out inputs held by case analysis.
 global_placement -timing_driven -routability_driven -density 0.62
 
+# scan_en port buffer
+# The timing-driven passes may leave a flop's SE pin on the port net itself beside the new tree. Then
+# the port has no buffer of its own and the pin misses hold in shift mode, so a buffer is put right
+# behind the port.
+if {[llength [[[ord::get_db_block] findNet scan_en] getITerms]] > 1} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,89 @@
+# bag_port global and detailed routing
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BAG_PORT_BUILD)
+set_thread_count $::env(BAG_PORT_THREADS)
+
+# timing views at SS and FF
+set lib_dir $platform/lib/NLDM
+define_corners ss ff
+foreach corner {SS FF} {
+  foreach lib [list \
+      asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
+      asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_LVT_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_LVT_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
+      fakeregfile_128x64.lib] {
+    read_liberty -corner [string tolower $corner] $lib_dir/$lib
+  }
+}
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(BAG_PORT_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing layers
+# Signals on M2 to M6 and the clock on M4 to M6. The reserved M6 bands are obstructions from the
+# floorplan, so neither router enters them.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# global route
+set report $build/route_timing.txt
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set channel [open $report w]
+puts $channel "global route, before repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+
+# repair on global routes
+# Detailed routing took about 7 ps from the ingress checks behind ig_tuser, hence the setup margin.
+if {[info exists ::env(BAG_PORT_HOOKS)] && [file exists $::env(BAG_PORT_HOOKS)/bag_port_repair.tcl]} {
+  source $::env(BAG_PORT_HOOKS)/bag_port_repair.tcl
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 12
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+set channel [open $report a]
+puts $channel "\nglobal route, after repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+write_db $build/7_global_route.odb
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# repair on extracted wires, where the layout tool has a step of its own for it
+if {[info exists ::env(BAG_PORT_HOOKS)] && [file exists $::env(BAG_PORT_HOOKS)/bag_port_routed.tcl]} {
+  source $::env(BAG_PORT_HOOKS)/bag_port_routed.tcl
+}
+
+# A route that the router left with violations is kept under another name for inspection, and the
+# stage fails.
+set channel [open $build/route_drc.rpt]
+set violations [regexp -all {violation type} [read $channel]]
+close $channel
+if {$violations > 0} {
+  write_db $build/7_route_unclean.odb
+  write_def $build/7_route_unclean.def
+  error "route: the router left $violations violations, listed in route_drc.rpt"
+}
+
+write_db $build/7_route.odb
+write_def $build/7_route.def

@@ -36,7 +36,7 @@ R12   minor    Out-of-range schedule destination reads another      Rejected by 
                region
 R13   minor    Partition area too small for the cells               Partition re-derived from the first synthesis    runs r01, r05; floorplan check
 R14   minor    Stage budget used a typical clock-to-output          About 740 ps a stage at SS                       placed timing, runs r02 to r05
-R15   minor    Early macro clock too small at FF                    At least 40 ps early at FF                       hold at FF, not run yet
+R15   minor    Early macro clock too small at FF                    At least 40 ps early at FF                       sign-off hold at FF, r07
 R16   minor    No taps in the 6 um macro channels                   Own tap step in every row segment                early sign-off tap rule, r02
 R17   minor    Top larger than planned                              Sizes recorded at first synthesis                runs r01, r05
 ===== ======== ==================================================== ================================================ ================================

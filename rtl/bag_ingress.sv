@@ -85,22 +85,32 @@ module bag_ingress
   assign first_words_left = (length == '0) ? '0 : 9'((length - 14'd1) >> 6);
   assign later_words_left = (words_left == '0) ? '0 : words_left - 9'd1;
 
-  // tkeep check, both candidates side by side to keep the path from the pins short
-  logic [63:0] first_mask;
-  logic [63:0] later_mask;
+  // tkeep check
+  // tkeep alone says whether it is one run of ones from byte 0 and where that run ends (64 counts as
+  // 0), so the length bits meet it in a single 6-bit compare. Comparing tkeep with a mask decoded
+  // from the length gave each length bit a fanout of 64 and was the partition's worst path.
+  logic        keep_run;
+  logic [5:0]  keep_end;
   logic        keep_full;
   logic        keep_match;
   logic        keep_ok;
 
   always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      first_mask[b] = (length[5:0] == '0) | (6'(b) < length[5:0]);
-      later_mask[b] = (packet_length_low == '0) | (6'(b) < packet_length_low);
+    keep_run = tkeep[0];
+    for (int b = 0; b < 63; b++) begin
+      keep_run = keep_run & (tkeep[b] | ~tkeep[b + 1]);
+    end
+  end
+
+  always_comb begin
+    keep_end = '0;
+    for (int k = 1; k < 64; k++) begin
+      keep_end = keep_end | ({6{tkeep[k - 1] & ~tkeep[k]}} & 6'(k));
     end
   end
 
   assign keep_full = &tkeep;
-  assign keep_match = expect_first ? (tkeep == first_mask) : (tkeep == later_mask);
+  assign keep_match = keep_run & (keep_end == length_low);
   assign keep_ok = ~store | (word_last ? keep_match : keep_full);
 
   always_ff @(posedge clk) begin

@@ -66,9 +66,12 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # scan chains: five on clk_core, the last on clk_ring
-set_input_delay {*}$core_outside -max $core_other [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+# The top's scan pins all sit on its west edge, up to 500 um from column 3. The budget is the top's 30%
+# plus 290 ps of buffered wire and the 30 ps clock offset, so each chain must begin and end by the pins.
+set scan_budget 600
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_output_delay {*}$core_outside -max $core_other [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$ring_outside -max 3000 [get_ports {scan_in[5]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[5]}]

@@ -45,8 +45,8 @@ doc/images/bag_port_placed.png: $(BAG_PORT_BUILD)/5_place.odb flow/bag_port/imag
 	QT_QPA_PLATFORM=offscreen BAG_PORT_BUILD=$(BAG_PORT_BUILD) BAG_PORT_IMAGE=$@ \
 	  openroad -exit -no_init flow/bag_port/image.tcl > $(BAG_PORT_BUILD)/image.log 2>&1
 
-# abstract and timing views for the top, from the placed partition, one corner per session
-BAG_PORT_VIEW_SOURCE ?= 5_place
+# abstract and timing views for the top, from the routed partition, one corner per session
+BAG_PORT_VIEW_SOURCE ?= final
 BAG_PORT_LEF := $(BAG_PORT_BUILD)/bag_port.lef
 BAG_PORT_LIB := $(BAG_PORT_BUILD)/bag_port_ss.lib
 

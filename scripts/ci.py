@@ -15,7 +15,7 @@ STEPS = [
     ("bag_port_place", ["make", "bag_port_place"]),
     ("bag_port_check", ["make", "bag_port_check"]),
     ("bag_port_equiv", ["make", "bag_port_equiv"]),
-    ("bag_top_check_synth", ["make", "bag_top_check_synth"]),
+    ("bag_top_check_synth", ["make", "bag_top_check_synth", "BAG_PORT_VIEW_SOURCE=5_place"]),
     ("withdrawn_macro", ["make", "withdrawn_macro"]),
     ("four_state", ["make", "four_state"]),
     ("scan_shift", ["make", "scan_shift"]),

@@ -46,11 +46,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan: the top's 30% plus up to 500 um of wire along the spine (290 ps) and the clock offset (30 ps);
+# the ring chain's 3 ns against clk_ring is looser still
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -50,8 +50,14 @@ report_cts
 # early macro branch
 # The macros must see clk_core at least 40 ps before the registers that drive them at FF, so that
 # their 50 ps hold needs no delay cells there. The register tree reaches its leaves in five or six
-# levels, so the branch is tapped on the clock port's own net and has two: one buffer in the middle of
-# each bank's row of clock pins and one beside each macro's pair of clock pins.
+# levels, so the branch is tapped on the clock port's own net and has two: one buffer for each bank,
+# and one beside each macro clock pin.
+# The channel rows between macros take their supply through few via stacks. Two macros face each
+# channel, and their clock buffers and a bank buffer drew 130 uA through one stack (1.3% of drop,
+# run r08), so each pin has its own buffer on its own pair of rails, four rows apart. Each half of a
+# bank has its own buffer. Bank 1's sit just north of the macro block. Bank 0's pins face bank 1
+# across a gap without rows, so its buffers sit in channels 16 rows below them, clear of the leaves'
+# rails. One buffer for all of bank 0 there still dropped 0.54% (run r08).
 proc add_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,35 +71,45 @@ proc add_clock_buffer {name master input x y} {
   return $output
 }
 
-proc clock_pin_position {inst} {
+proc clock_pin_position {inst pin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[$inst findITerm wclk] getAvgXY] found x y
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk_core] getNet]
 set banks {}
+set block_north -1e9
 foreach inst $macros {
   regexp {u_bank([01])_macro([0-7])} [$inst getName] -> bank column
   dict lappend banks $bank [list $inst $column]
+  set block_north [expr {max($block_north, [[$inst getBBox] yMax] / double($dbu))}]
 }
+set row_step 0.27
 dict for {bank members} $banks {
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach member $members {
-    lassign [clock_pin_position [lindex $member 0]] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
-  }
-  set count [llength $members]
-  set bank_net [add_clock_buffer macro_clock_bank${bank} BUFx24_ASAP7_75t_L $port_net \
-    [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-  foreach member $members {
-    lassign $member inst column
-    set leaf_net [add_clock_buffer macro_clock_bank${bank}_macro${column} BUFx12f_ASAP7_75t_L $bank_net \
-      {*}[clock_pin_position $inst]]
-    [$inst findITerm wclk] connect $leaf_net
-    [$inst findITerm rclk] connect $leaf_net
+  set pin_y [lindex [clock_pin_position [lindex $members 0 0] wclk] 1]
+  set bank_y [expr {$bank == 0 ? $pin_y - 16 * $row_step : $block_north + 4 * $row_step}]
+  foreach half {0 1} {
+    set half_members [lsearch -all -inline -exact -index 1 [lmap member $members {
+      list [lindex $member 0] [expr {[lindex $member 1] / 4}] [lindex $member 1]
+    }] $half]
+    set x_sum 0.0
+    foreach member $half_members {
+      set x_sum [expr {$x_sum + [lindex [clock_pin_position [lindex $member 0] wclk] 0]}]
+    }
+    set half_net [add_clock_buffer macro_clock_bank${bank}_half$half BUFx16f_ASAP7_75t_L $port_net \
+      [expr {$x_sum / [llength $half_members]}] $bank_y]
+    foreach member $half_members {
+      lassign $member inst half_index column
+      set side [expr {$column % 2}]
+      foreach pin {wclk rclk} step {0 4} {
+        lassign [clock_pin_position $inst $pin] x y
+        set leaf_net [add_clock_buffer macro_clock_bank${bank}_macro${column}_$pin BUFx6f_ASAP7_75t_L $half_net \
+          $x [expr {$y - ($step + 8 * $side) * $row_step}]]
+        [$inst findITerm $pin] connect $leaf_net
+      }
+    }
   }
 }
 detailed_placement

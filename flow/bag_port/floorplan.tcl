@@ -116,6 +116,35 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# pin edges
+# A macro pin is a 24 nm square on M4, 24 nm from the macro's own M4 supply bars. Reached by a via
+# from M5, the via's M4 landing reaches into the macro and breaks the M4 spacing to a bar, and with
+# some placements the router could not clear them (run r08). M5 is closed over a 0.2 um strip along
+# each pin edge, so every pin is reached along its M4 track from the channel.
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip [expr {round(0.2 * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [$box xMin]
+  } else {
+    set x0 [expr {[$box xMax] - $strip}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] [expr {$x0 + $strip}] [$box yMax]
+}
+
+# pin access from the top
+# The partition's abstract covers its pin edge with M5, so the top reaches each pin by a via from M6
+# (M5 on the west edge). A partition wire on M6 near the north edge shut in three egress pins in every
+# copy (run r10), so the partition keeps M6 off a 0.6 um strip along its south and north edges and M5
+# off one along its west edge.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set edge [expr {round(0.6 * $dbu)}]
+odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge}]
+odb::dbObstruction_create $block $m6 [$die xMin] [expr {[$die yMax] - $edge}] [$die xMax] [$die yMax]
+odb::dbObstruction_create $block $m5 [$die xMin] [$die yMin] [expr {[$die xMin] + $edge}] [$die yMax]
+
 # pins
 # Ingress on the south edge and egress on the north edge, each bus in bit order from west to east, both
 # on M5. Clocks, resets, slot timing, ring, events and scan sit together at the middle of the west edge

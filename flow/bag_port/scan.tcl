@@ -77,47 +77,73 @@ foreach inst [$block getInsts] {
 }
 
 # chain order
-# Flops are taken in strips 5.4 um high, west to east and back, so that each chain is one compact
-# region. The second stage of a synchronizer follows its first stage at once, so that a first stage
-# never ends a chain and feeds nothing but its own second stage.
-proc snake {flops} {
+# The scan pins sit together at the middle of the west edge, and the top reaches them from its own
+# west edge, so every chain begins and ends there. The core flops are cut into five bands by height,
+# one chain each. A chain runs east through the lower half of its band and back west through the
+# upper half, in upright strips 5.4 um wide. The second stage of a synchronizer follows its first
+# stage at once, so that a first stage never ends a chain and feeds nothing but its own second stage.
+proc strip_order {flops direction} {
   set strip [expr {round(5.4 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
-    set row [expr {$y / $strip}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-  }
-  set seconds {}
-  foreach entry $keyed {
-    set name [[lindex $entry 2] getName]
-    if {[regexp {^(.*)\.stage2(.*)$} $name -> head tail]} { dict set seconds "$head.stage1$tail" [lindex $entry 2] }
+    set column [expr {$direction * ($x / $strip)}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
   set order {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set inst [lindex $entry 2]
-    set name [$inst getName]
-    if {[regexp {\.stage2} $name] && [dict exists $seconds [string map {.stage2 .stage1} $name]]} continue
-    lappend order $inst
-    if {[dict exists $seconds $name]} { lappend order [dict get $seconds $name] }
+    lappend order [lindex $entry 2]
   }
   return $order
+}
+
+proc chain_order {flops} {
+  set by_height [lsort -integer -index 2 $flops]
+  set half [expr {[llength $by_height] / 2}]
+  concat [strip_order [lrange $by_height 0 [expr {$half - 1}]] 1] [strip_order [lrange $by_height $half end] -1]
+}
+
+proc split_synchronizers {flops} {
+  set firsts {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {[regexp {\.stage1} $name]} { dict set firsts $name 1 }
+  }
+  set kept {}
+  set seconds {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {[regexp {\.stage2} $name] && [dict exists $firsts [string map {.stage2 .stage1} $name]]} {
+      dict set seconds [string map {.stage2 .stage1} $name] [lindex $flop 0]
+    } else {
+      lappend kept $flop
+    }
+  }
+  list $kept $seconds
+}
+
+proc with_seconds {order seconds} {
+  set chain {}
+  foreach inst $order {
+    lappend chain $inst
+    if {[dict exists $seconds [$inst getName]]} { lappend chain [dict get $seconds [$inst getName]] }
+  }
+  return $chain
 }
 
 # stitching
 # Five core chains of even length and one ring chain. SDFH has only QN, so each stage inverts and a
 # chain's output is the last flop's QN.
 set chains {}
-set core [snake [dict get $domains clk_core]]
+lassign [split_synchronizers [dict get $domains clk_core]] core seconds
+set core [lsort -integer -index 2 $core]
 set count [llength $core]
-set first 0
 for {set chain 0} {$chain < 5} {incr chain} {
-  set last [expr {($chain + 1) * $count / 5 - 1}]
-  if {[regexp {\.stage1} [[lindex $core $last] getName]]} { incr last }
-  lappend chains [lrange $core $first $last]
-  set first [expr {$last + 1}]
+  set band [lrange $core [expr {$chain * $count / 5}] [expr {($chain + 1) * $count / 5 - 1}]]
+  lappend chains [with_seconds [chain_order $band] $seconds]
 }
-lappend chains [snake [dict get $domains clk_ring]]
+lassign [split_synchronizers [dict get $domains clk_ring]] ring seconds
+lappend chains [with_seconds [chain_order $ring] $seconds]
 
 set chain 0
 foreach members $chains {

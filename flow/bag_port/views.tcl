@@ -17,15 +17,34 @@ foreach lib [list \
     fakeregfile_128x64.lib] {
   read_liberty $lib_dir/$lib
 }
-read_db $build/$::env(BAG_PORT_VIEW_SOURCE).odb
+set source $::env(BAG_PORT_VIEW_SOURCE)
+read_db $build/$source.odb
 
 # The constraints without their driving cells, since the view would count the driver into every arc.
-read_sdc $build/views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# The routed block's arcs carry its clock tree and extracted wires.
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $build/views.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
+} else {
+  read_sdc $build/views.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
+# The strips along the edges that the floorplan closed to the partition's own router stay open to
+# the top, which reaches the pins through them.
 set name [string tolower $corner]
 if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$die xMin] || [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $build/bag_port.lef
 }
 write_timing_model -library_name bag_port_$name $build/bag_port_$name.lib

@@ -76,8 +76,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports scan_en] -add_delay
 # resets
 # Both reset pins are asynchronous and enter only their two-flop synchronizers. The bound counts from the
 # input delay above and leaves one core period for the wire, as in functional mode. Hold means nothing for
-# a pin that may change at any time.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] [expr {$shift_budget + 941.18}]
+# a pin that may change at any time. The input delay counts from a register's clock arrival, which the
+# bound must include once the tree is built. The flow loads two corners at once, and there the slow
+# one's mean is taken.
+if {[catch {mean_clock_arrival clk_core} core_mean]} { set core_mean [mean_clock_arrival clk_core ss] }
+if {[catch {mean_clock_arrival clk_ring} ring_mean]} { set ring_mean [mean_clock_arrival clk_ring ss] }
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] [expr {$core_mean + $shift_budget + 941.18}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] [expr {$ring_mean + $shift_budget + 941.18}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock crossings

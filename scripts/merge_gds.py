@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream out the port partition: the routed DEF, with the kit's cell layouts in place of their abstracts."""
+"""Stream out a level: its routed DEF, with the kit's cell layouts and the hardened blocks' GDS in place of their abstracts."""
 
 import argparse
 import os
@@ -20,11 +20,15 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--allow-empty", default=r"fakeregfile_.*",
                         help="macros that have no layout and keep their LEF pins (regular expression)")
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block")
+    parser.add_argument("--block", action="append", default=[], metavar="NAME=GDS",
+                        help="hardened block whose own GDS replaces its abstract")
     args = parser.parse_args()
+    blocks = dict(entry.split("=", 1) for entry in args.block)
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", name) for name in (
-        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "fakeregfile_128x64.lef")]
+        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "fakeregfile_128x64.lef")] + [os.path.abspath(path) for path in args.lef]
     cell_gds = os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")
 
     # The platform's technology gives the layer map, with pins on datatype 251 and labels on 2. Its LEF
@@ -65,11 +69,30 @@ def main():
             kept.append(cell.name)
         else:
             missing.append(cell.name)
+    # Each hardened block is read into its cleared abstract. Its standard cells are the kit's, already
+    # in place, so cells of the same name are overwritten rather than added to or renamed.
+    for name, path in blocks.items():
+        if name in missing:
+            missing.remove(name)
+        if not layout.has_cell(name):
+            sys.exit(f"merge_gds: the DEF places no {name}")
+        block = db.Layout()
+        block.read(path)
+        if block.dbu != layout.dbu or not block.has_cell(name):
+            sys.exit(f"merge_gds: {path} has no cell {name} at {layout.dbu} um")
+        layout.cell(name).clear()
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(path, block_options)
+        replaced += 1
     if missing:
         sys.exit(f"merge_gds: no layout for {', '.join(sorted(missing))}")
+    extra_tops = [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+    if extra_tops:
+        sys.exit(f"merge_gds: cells outside the top: {', '.join(cell.name for cell in extra_tops)}")
 
     layout.write(args.output)
-    print(f"merge_gds: {replaced} cells from {os.path.basename(cell_gds)}, "
+    print(f"merge_gds: {replaced} cells from {os.path.basename(cell_gds)} and the blocks' GDS, "
           f"kept as LEF pins: {', '.join(sorted(kept)) or 'none'}, top cell {top.name}, wrote {args.output}")
 
 

@@ -1,4 +1,4 @@
-include = "signoff/bag_top.limits.toml"
+include = ["signoff/bag_top.limits.toml", "signoff/bag_top.bumps.toml"]
 design = "design.json"
 patience = 4
 

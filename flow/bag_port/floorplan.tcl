@@ -136,7 +136,7 @@ foreach inst $macros {
 # pin access from the top
 # The partition's abstract covers its pin edge with M5, so the top reaches each pin by a via from M6
 # (M5 on the west edge). A partition wire on M6 near the north edge shut in three egress pins in every
-# copy (run r10), so the partition keeps M6 off a 0.6 um strip along its south and north edges and M5
+# copy (run r08), so the partition keeps M6 off a 0.6 um strip along its south and north edges and M5
 # off one along its west edge.
 set m6 [[ord::get_db_tech] findLayer M6]
 set die [$block getDieArea]

@@ -35,15 +35,17 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 
 # margins
 # The south and north margins hold the port buffers and the fan-out from the edge pins to the nearer
-# row's pins. The west margin takes the clock, reset, ring, slot-timing and scan pins, and together
+# row's pins. A port's pins take half its column's edge but reach across the whole partition, so up to
+# about 350 wires cross one line of the margin. At 8.64 um the router could not clear the pins (run
+# r09); 18.36 um gives the M2, M4 and M6 tracks for them with a third to spare. The west margin takes the clock, reset, ring, slot-timing and scan pins, and together
 # with the spine west of column 0's middle it holds the top's west-end units. In the spine alone they
 # sat on the crossing wires of column 0, which turn there, and global routing overflowed. Channels
 # stay under the 12 um of the plan.
 set channel 10.8
-set port_margin 8.64
+set port_margin 18.36
 set west_margin 30.24
 set east_margin 5.4
-set least_spine 27.0
+set least_spine 40.5
 set die_margin 1.08
 
 # outline
@@ -187,15 +189,40 @@ dict for {column left} $column_left {
 }
 
 # west pins
-# Clocks, resets, slot timing and the ring face the spine's west end, where their logic sits. The scan
-# pins take the rest of the west edge.
+# Clocks, resets, slot timing and the ring face the middle of the spine's west end, where their logic
+# sits. The scan pins of each column sit in bands north and south of them, the farthest column's
+# nearest the spine, since its chains run the whole length of the spine in functional mode too. The
+# top's own chains and scan_en take the outermost bands.
 set west_pins {}
 foreach pattern {clk_core clk_ring rst_core_n rst_ring_n ts_sync ring_in_* ring_out_*} {
   lappend west_pins {*}[bus_bits $pattern]
 }
-set_io_pin_constraint -pin_names $west_pins -region left:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [bus_bits scan_*] -region left:*
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set band 10.0
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$spine_middle - $band}]-[expr {$spine_middle + $band}]
+proc chain_pins {port} {
+  set pins {}
+  for {set chain [expr {5 + 6 * $port}]} {$chain < 11 + 6 * $port} {incr chain} {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $pins
+}
+for {set column 3} {$column >= 0} {incr column -1} {
+  set distance [expr {$band + (3 - $column) * $band}]
+  set_io_pin_constraint -pin_names [chain_pins [expr {2 * $column}]] \
+    -region left:[expr {$spine_middle - $distance - $band}]-[expr {$spine_middle - $distance}]
+  set_io_pin_constraint -pin_names [chain_pins [expr {2 * $column + 1}]] \
+    -region left:[expr {$spine_middle + $distance}]-[expr {$spine_middle + $distance + $band}]
+}
+set top_scan {scan_en}
+for {set chain 0} {$chain < 5} {incr chain} {
+  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set distance [expr {5 * $band}]
+set_io_pin_constraint -pin_names $top_scan -region left:[expr {$spine_middle - $distance - $band}]-[expr {$spine_middle - $distance}]
+
 place_pins -hor_layers M4 -ver_layers M5
+
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

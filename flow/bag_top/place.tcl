@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BAG_TOP_BUILD)
 set_thread_count $::env(BAG_TOP_THREADS)
-read_db $build/3_pdn.odb
+read_db $build/4_scan.odb
 
 # timing views at SS
 set lib_dir $platform/lib/NLDM
@@ -62,22 +62,27 @@ dict for {name box} $margins {
 }
 
 # crossing wires
-# The northern row's ingress and the southern row's egress cross the other row. They run on M7 and the
-# free M6 bands, and stay unbuffered, since no buffer can sit over a partition and one in a channel
-# would add a detour. Each is driven by a port buffer at the edge or by the partition's own output.
-set crossing {}
+# The northern row's ingress and the southern row's egress cross the other row on M7 and the free M6
+# bands. No buffer can sit over a partition. An ingress crossing is driven by a strong port buffer
+# and stays whole. An egress crossing is driven by the partition's own output cell, which took 660 ps
+# into 200 um of wire (run r09), so it gets one buffer in the spine, which lies on its way.
+set ingress_crossing {}
+set egress_crossing {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $partition} continue
   regexp {^u_port([0-7])$} [$inst getName] -> port
-  set side [expr {$port % 2 ? "ig_*" : "eg_*"}]
   foreach iterm [$inst getITerms] {
-    if {[string match $side [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend crossing [[$iterm getNet] getName]
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$port % 2 && [string match ig_* $pin]} {
+      lappend ingress_crossing [[$iterm getNet] getName]
+    } elseif {!($port % 2) && [string match eg_* $pin]} {
+      lappend egress_crossing $iterm
     }
   }
 }
-set_net_routing -layers M6-M7 [get_nets $crossing]
-set_dont_touch [get_nets $crossing]
+set_net_routing -layers M6-M7 [get_nets $ingress_crossing]
+set_dont_touch [get_nets $ingress_crossing]
 
 # The scan chains run from the west edge along the spine and up the channels to every partition.
 set scan_nets {}
@@ -91,10 +96,44 @@ set_net_routing -layers M6-M7 [get_nets $scan_nets]
 # global placement
 global_placement -timing_driven -density 0.6
 
+# egress crossing buffers in the spine
+set dbu [$block getDbUnitsPerMicron]
+set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
+set crossing_nets {}
+set count 0
+foreach iterm $egress_crossing {
+  lassign [$iterm getAvgXY] found x y
+  set net [$iterm getNet]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] $spine_y] -buffer_name crossing_$count -net_name crossing_$count]
+  foreach buffer_pin {A Y} {
+    lappend crossing_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/$buffer_pin]]]
+  }
+  incr count
+
+  # The spine units' regions keep other cells out, so a buffer inside one joins its group.
+  set inst [$block findInst [get_full_name $buffer]]
+  lassign [$inst getLocation] buffer_x buffer_y
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$buffer_x >= [$box xMin] && $buffer_x < [$box xMax] && $buffer_y >= [$box yMin] && $buffer_y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+puts "place: $count egress crossing wires buffered in the spine"
+set_net_routing -layers M6-M7 [get_nets $crossing_nets]
+set_dont_touch [get_nets $crossing_nets]
+detailed_placement
+
 # electrical repair
-# scan_en is held in this mode, so its tree needs -case_ports.
+# scan_en is held in this mode, so its tree needs -case_ports. Wires are cut every 50 um, which keeps
+# the scan wires along the spine, up to 500 um, near their best delay.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length 50
 detailed_placement
 
 # setup repair on legal places
@@ -116,5 +155,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/p
 report_design_area >> $build/place_timing.txt
 report_failing_paths -format tsv -max_count 200 -file $build/place_failing.tsv
 
-write_db $build/4_place.odb
-write_def $build/4_place.def
+write_db $build/5_place.odb
+write_def $build/5_place.def

@@ -86,9 +86,11 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] [expr {$ring_me
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # clock crossings
-# Functional crossings are still in the netlist. They keep the functional bound of one core period,
-# because the layout is the same in both modes, and hold between asynchronous clocks is not checked.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 941.18
-set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 941.18
+# Functional crossings keep their bound of one core period in the functional mode. Here both clocks
+# run at 100 MHz, and scan_en, timed against both, reaches each domain's scan flops from the other's
+# input delay too, so the bound is one shift period, as in the partition's constraints, and hold
+# between asynchronous clocks is not checked.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 10000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 10000
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -769,8 +769,11 @@ module bag_tb;
   ring_frame_t ring_received [$];
   ring_frame_t ring_current;
   logic ring_check_on = 1'b0;
-  longint ring_ignore_until = 0;
-  logic ring_reset_held = 1'b0;
+
+  // The ring pin is low from power-up, which counts as a ring reset asserted in cycle 0. Until that reset
+  // has acted in cycle 4, ring_out shows whatever state the flops started in.
+  longint ring_ignore_until = 5;
+  logic ring_reset_held = 1'b1;
   longint ring_sent_last = 0;
   longint ring_send_first = 0;
   int ring_sends = 0;
@@ -1435,6 +1438,10 @@ module bag_tb;
     sweep_core_reset(1'b0, UNIT_TOP, TOP_REG_GUARD_CYCLES, 8, 12, 20, -3, 10, 1);
     sweep_core_reset(1'b1, UNIT_TOP, TOP_REG_GUARD_CYCLES, 8, 12, 20, -2, 10, 4);
     sweep_core_reset(1'b0, 4'd3, PORT_REG_PAYLOAD, R, 20, 24, 0, 40, 10);
+
+    // port 0 in single ring cycles across the end of its execution of the access
+    sweep_core_reset(1'b0, 4'd0, PORT_REG_MIN_WORDS, 0, 9, 14, 12, 24, 1);
+    sweep_core_reset(1'b1, 4'd0, PORT_REG_PAYLOAD, R, 20, 24, 13, 23, 2);
     first_access_after_core_reset();
 
     small_setup(4);

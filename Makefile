@@ -29,6 +29,16 @@ four_state:
 scan_shift: $(BAG_PORT_BUILD)/5_place.odb
 	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(BAG_PORT_BUILD)/5_place.def --build build/checks/scan_shift
 
+# every chain of the block, from the top's DEF with the partition's netlist in each partition instance
+SCAN_TOP_DEF ?= $(BAG_TOP_BUILD)/final.def
+SCAN_PARTITION_DEF ?= $(BAG_PORT_BUILD)/final.def
+SCAN_BLOCK_BUILD ?= build/checks/scan_shift_block
+
+.PHONY: scan_shift_block
+scan_shift_block: $(SCAN_TOP_DEF) $(SCAN_PARTITION_DEF)
+	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --top-def $(SCAN_TOP_DEF) \
+	  --partition-def $(SCAN_PARTITION_DEF) --build $(SCAN_BLOCK_BUILD)
+
 # the same checks on other inputs, for the run on bad inputs
 .PHONY: four_state_on scan_shift_on
 four_state_on:
@@ -42,6 +52,24 @@ withdrawn_macro:
 
 remap:
 	python3 scripts/memory_remap.py --output doc/memory_remap_table.rst
+
+# flat timing of the top with the partitions as netlists, from the sign-off outputs of both levels
+FLAT_TIMING_SIGNOFF ?= build/signoff/bag_top
+FLAT_TIMING_PARTITION ?= build/signoff/bag_port
+FLAT_TIMING_BUILD ?= build/checks/flat_timing
+
+.PHONY: flat_timing
+flat_timing:
+	python3 scripts/flat_timing.py --layout '$(LAYOUT)' --signoff $(FLAT_TIMING_SIGNOFF) \
+	  --partition-signoff $(FLAT_TIMING_PARTITION) --build $(FLAT_TIMING_BUILD)
+
+# the full sign-off of both levels, outside continuous integration
+.PHONY: signoff bumps
+signoff:
+	python3 scripts/signoff_all.py
+
+bumps: $(BAG_TOP_BUILD)/3_pdn.odb
+	python3 scripts/bumps.py --def $(BAG_TOP_BUILD)/3_pdn.def --output signoff/bag_top.bumps.toml
 
 # continuous integration
 .PHONY: ci

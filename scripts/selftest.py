@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs each of the project's own checks on a bad input made here, and passes only if every one fails."""
 
+import json
 import pathlib
 import re
 import shutil
@@ -62,11 +63,129 @@ def chain_cut():
     return ["make", "-s", "scan_shift_on", f"DEF={path}", f"BUILD_CHECK={WORK / 'scan_shift'}"]
 
 
+PARTITION_SIZE = (138.672, 126.36)
+TOP_DIE = (624.888, 312.66)
+
+
+def top_stand_in(name, column_shift=0.0, pin_to_north=None):
+    """A small top DEF with the planned floorplan and every pin, checked clean before the fault goes in."""
+    folder = WORK / "top"
+    folder.mkdir(exist_ok=True)
+    lef = folder / "bag_port.lef"
+    lef.write_text("VERSION 5.8 ;\nMACRO bag_port\n  CLASS BLOCK ;\n  SIZE %.3f BY %.3f ;\nEND bag_port\nEND LIBRARY\n"
+                   % PARTITION_SIZE)
+
+    def write(path, shift, moved):
+        components = []
+        for port in range(8):
+            column = port // 2
+            x = 31.32 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
+            y = 9.72 if port % 2 == 0 else 176.58
+            components.append(f"    - u_port{port} bag_port + FIXED ( {round(x * 1000)} {round(y * 1000)} ) N ;")
+
+        ingress = [("tdata", 512), ("tkeep", 64), ("tuser", 18), ("tvalid", 0), ("tlast", 0), ("tready", 0)]
+        egress = [("data", 512), ("valid", 0), ("sob", 0), ("eob", 0), ("eop", 0), ("mty", 6)]
+        west = [("clk_core", 0), ("clk_ring", 0), ("rst_core_n", 0), ("rst_ring_n", 0), ("ts_sync", 0),
+                ("scan_en", 0), ("ring_in_data", 8), ("ring_in_valid", 0), ("ring_out_data", 8),
+                ("ring_out_valid", 0), ("scan_in", 53), ("scan_out", 53)]
+        places = []
+        for port in range(8):
+            for prefix, fields, y in ((f"ig{port}_", ingress, 0.042), (f"eg{port}_", egress, TOP_DIE[1] - 0.042)):
+                names = [prefix + field + (f"[{bit}]" if width else "") for field, width in fields
+                         for bit in range(max(width, 1))]
+                places += [(pin, 20 + 75 * port + 0.1 * index, y, "M5") for index, pin in enumerate(names)]
+        names = [field + (f"[{bit}]" if width else "") for field, width in west for bit in range(max(width, 1))]
+        places += [(pin, 0.042, 100 + 0.5 * index, "M4") for index, pin in enumerate(names)]
+
+        pins = []
+        for pin, x, y, layer in places:
+            if pin == moved:
+                y = TOP_DIE[1] - 0.042
+            pins.append(f"    - {pin} + NET {pin} + DIRECTION INPUT + USE SIGNAL\n      + PORT\n"
+                        f"        + LAYER {layer} ( -12 -42 ) ( 12 42 )\n"
+                        f"        + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;")
+        path.write_text("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN bag_top ;\n"
+                        "UNITS DISTANCE MICRONS 1000 ;\n"
+                        f"DIEAREA ( 0 0 ) ( {round(TOP_DIE[0] * 1000)} {round(TOP_DIE[1] * 1000)} ) ;\n"
+                        f"COMPONENTS 8 ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
+                        f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
+
+    # the fault must be the only thing that the check finds
+    clean = folder / "clean.def"
+    write(clean, 0.0, None)
+    command = ["python3", "scripts/check_top.py", "--def", str(clean), "--lef", str(lef)]
+    if subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
+        raise SystemExit(f"selftest: the clean top stand-in fails, see {' '.join(command)}")
+    path = folder / f"{name}.def"
+    write(path, column_shift, pin_to_north)
+    return ["python3", "scripts/check_top.py", "--def", str(path), "--lef", str(lef)]
+
+
+def top_channel_wide():
+    # columns 1 to 3 move 3.2 um east, so the first channel is 14 um
+    return top_stand_in("channel_wide", column_shift=3.2)
+
+
+def top_pin_on_north():
+    return top_stand_in("pin_on_north", pin_to_north="ig5_tvalid")
+
+
+def slvt_over_limit():
+    # every second logic cell of the placed partition becomes its SLVT twin
+    text = PLACED.read_text()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    count = [0]
+
+    def rename(found):
+        if re.match(r"(FILLER|DECAP|TAPCELL)", found.group(2)):
+            return found.group(0)
+        count[0] += 1
+        return found.group(1) + found.group(2) + ("_ASAP7_75t_SL" if count[0] % 2 else found.group(3))
+
+    components = re.sub(r"(\n\s*- \S+ )(\w+)(_ASAP7_75t_(?:L|R))\b", rename, text[start:end])
+    path = WORK / "slvt_over_limit.def"
+    path.write_text(text[:start] + components + text[end:])
+    return ["python3", "scripts/check_slvt.py", "--def", str(path)]
+
+
+def ir_report(folder, name, vdd_mv, vss_mv):
+    """A sign-off report of a level's ir check, with the voltages of its two rails."""
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "ir").mkdir(parents=True)
+    worst = max(vdd_mv, vss_mv)
+    figures = {"ir_drop_pct": {"value": worst / 7.0}, "ir_drop_mv": {"value": worst}}
+    items = [{"name": f"drop/{rail}", "status": "pass", "text": f"{drop / 7.0:.3f} %"}
+             for rail, drop in (("VDD", vdd_mv), ("VSS", vss_mv))]
+    report = {"name": name, "not_run": [], "figures": {key: value["value"] for key, value in figures.items()},
+              "checks": {"ir": {"status": "pass", "items": items, "figures": figures, "notes": []}}}
+    (folder / "report.json").write_text(json.dumps(report, indent=1))
+    header = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
+    (folder / "ir/VDD.voltage.csv").write_text(header + f"a,VDD,M1,1,1,0.7\nb,VDD,M1,2,1,{0.7 - vdd_mv / 1000:.6f}\n")
+    (folder / "ir/VSS.voltage.csv").write_text(header + f"a,VSS,M1,1,1,0.0\nb,VSS,M1,2,1,{vss_mv / 1000:.6f}\n")
+    return folder / "report.json"
+
+
+def ir_over_sum():
+    # VSS drops 0.5% in the partition and 2.6% at the top, 3.1% in all
+    partition = ir_report(WORK / "ir/partition", "bag_port", 3.0, 3.5)
+    clean = ir_report(WORK / "ir/top_clean", "bag_top", 15.0, 17.0)
+    command = ["python3", "scripts/ir_sum.py", "--partition", str(partition), "--top", str(clean)]
+    if subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
+        raise SystemExit(f"selftest: the clean IR stand-ins fail, see {' '.join(command)}")
+    top = ir_report(WORK / "ir/top", "bag_top", 15.0, 18.2)
+    return ["python3", "scripts/ir_sum.py", "--partition", str(partition), "--top", str(top)]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
     ("four-state check, a clock gate enable without its reset term", gate_without_reset),
     ("scan shift check, a flop cut out of its chain", chain_cut),
+    ("top floorplan check, a 14 um channel", top_channel_wide),
+    ("top floorplan check, an ingress pin on the north edge", top_pin_on_north),
+    ("SLVT check, half the partition's cells renamed to SLVT", slvt_over_limit),
+    ("IR sum, 3.1% on VSS over the two levels", ir_over_sum),
 ]
 
 

@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the SS corner with the locked uncertainty and 5%
-derates (10% on the macro), ideal clocks and placement parasitics, so it is an estimate until the clock tree
-and routing exist. Overflow is the placer's final density overflow up to placement and the global router's
-overflow after it, and DRC is the detailed router's count. r07's timing is sign-off's, on extracted parasitics. Area is the standard-cell area reported at the stage.
+derates (10% on the macro), ideal clocks and placement parasitics, so it is an estimate until the clock tree and
+routing exist. Overflow is the placer's final density overflow up to placement and the global router's overflow
+after it, and DRC is the detailed router's count. The timing of r07 to r09 is sign-off's, on extracted
+parasitics, and r09's is the functional mode with the partitions as views (its shift mode missed by 3.9 ns under
+a wrong bound, since corrected). Area is the standard-cell area reported at the stage.
 
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 Run   Commit   Level         Stage reached  WNS (ps)  TNS (ps)   Hold (ps)   Overflow    DRC    Area (um2)
@@ -16,6 +18,8 @@ r04   3731cd4  bag_port      placement      -33.3     -66.7      not timed   0.0
 r05   3731cd4  bag_top       placement      -33.0     -112.5     +40.4       0.0953      n/a    see r05
 r06   9a8c794  bag_top       function       n/a       n/a        n/a         n/a         n/a    n/a
 r07   3c8f48d  bag_port      GDS            +4.9      0          +8.0        0           0      56.8% util.
+r08   f8fab3a  bag_port      sign-off       +29.0     0          +6.5        0           0      4,902 (56.2%)
+r09   a33cee1  bag_top       sign-off       -10.3     -70.0      +1.0        0           0      5,716 (66.9%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the

@@ -13,10 +13,10 @@ include flow/bag_port.mk
 include flow/bag_port_route.mk
 include flow/bag_top.mk
 
-# function: the locked limits, design.json, the bench on the RTL, and the mutants
+# function: the locked limits, design.json, the bench on the RTL, the mutants and, since RTL freeze, coverage
 .PHONY: function bench
 function:
-	signoff run signoff/bag_top.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bag_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
 	signoff run signoff/bag_top.toml --only lock,design,bench --out build/signoff/bench

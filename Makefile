@@ -63,6 +63,19 @@ flat_timing:
 	python3 scripts/flat_timing.py --layout '$(LAYOUT)' --signoff $(FLAT_TIMING_SIGNOFF) \
 	  --partition-signoff $(FLAT_TIMING_PARTITION) --build $(FLAT_TIMING_BUILD)
 
+# hand-off views of both levels for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(BAG_TOP_BUILD)/final.gds $(BAG_PORT_BUILD)/final.gds bag_port_views
+	mkdir -p $(HANDOFF)/bag_top $(HANDOFF)/bag_port
+	cp $(BAG_TOP_BUILD)/final.gds $(BAG_TOP_BUILD)/final.v $(BAG_TOP_BUILD)/final.spef $(BAG_TOP_BUILD)/final.def $(HANDOFF)/bag_top/
+	cp $(BAG_PORT_BUILD)/final.gds $(BAG_PORT_BUILD)/final.v $(BAG_PORT_BUILD)/final.spef $(BAG_PORT_BUILD)/bag_port.lef \
+	  $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_tt.lib $(BAG_PORT_BUILD)/bag_port_ff.lib $(HANDOFF)/bag_port/
+	cp constraints/bag_top.func.sdc constraints/bag_top.shift.sdc $(HANDOFF)/bag_top/
+	cp constraints/bag_port.func.sdc constraints/bag_port.shift.sdc $(HANDOFF)/bag_port/
+	cp doc/memory_remap_table.rst $(HANDOFF)/
+
 # the full sign-off of both levels, outside continuous integration
 .PHONY: signoff bumps
 signoff:

@@ -133,6 +133,25 @@ SS). The macros' 50 ps hold on about 1,300 inputs is then met without a string o
 read path gains the same time. The write path has hundreds of picoseconds to spare for it. An input still short
 of hold gets a single delay cell.
 
+The branch has two levels: one buffer for each bank, tapped on the clock port's own net, and one buffer beside
+each macro clock pin (``wclk`` and ``rclk`` apart). The rows of a 6 um macro channel take their supply through
+a single pair of M5 straps, and the clock buffers of the two macros that face a channel once drew 130 uA
+through one via stack there (1.3% of static drop, run r08). So every clock buffer in a channel sits on its own
+pair of rails, four rows from the next, and bank 1's buffer sits just north of the macro block. Bank 0's pins
+face bank 1 across a gap without rows, so its buffer sits in a channel 16 rows below them.
+
+At the top, the partitions' ``clk_core`` pins are fed by an H-tree built by hand along the spine. A chain of
+six repeaters brings the clock port's net to the middle of the spine. From there one arm runs to each half,
+the buffer midway between two columns drives one buffer on the spine in the channel west of each column, and
+that buffer drives the column's two pins, 83 um north and south, through a repeater each. Every pin sees the
+same cells and lengths, and wires are cut into pieces of about 40 um, so that the branch is mostly cell delay
+and keeps its ratio to the register tree from SS to FF. The top's register tree, built by the tree builder,
+hangs on the H-tree's middle, so that both share the feed from the port and its derates cancel on paths
+between the two. The arms or the register tree's root are then delayed one buffer at a time until a
+partition's port registers (its pin plus the insertion that its view states, about 264 ps at SS) land up to
+20 ps before the mean arrival of the top's registers at SS. The alignment is done on placement estimates
+after the tree is built and again on global routes.
+
 Resets
 ------
 
@@ -183,6 +202,15 @@ chains and one ring chain, 53 in all. Chain ``k`` of port ``p`` is ``scan_in[5+6
 ring chains. Flops are replaced by their scan twins (``SDFHx*``, which have an inverted output, so chains
 invert) and stitched by location after the first placement.
 
+The scan pins are timed against ``clk_core`` in the functional mode too (30% of the period at the top's pins),
+and the top's pins all sit on its west edge, up to 500 um from column 3. Every chain therefore begins and ends
+by its scan pins. The core flops of a level are cut into bands by height, one chain each, and a chain runs
+east through the lower half of its band and back west through the upper half, in upright strips 5.4 um wide.
+The partition's core scan ports get a budget of 600 ps (the top's 282 ps, about 290 ps of buffered wire along
+the spine and the 30 ps clock offset), so that the partition keeps its chain ends by its pins. At the top's
+west edge the scan pins of each column sit in 10 um bands north and south of the clock, reset, slot and ring
+pins, the farthest column's nearest the spine, where the wires to the partitions run.
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``bag_clock_gate``, with the test enable on ``scan_en``. In the
 functional mode the constraints hold ``scan_en`` at 0. In the shift mode it is left free and timed as an input,
 because a gate whose test enable is held at 1 passes no edge in the timer.
@@ -205,11 +233,12 @@ plan's figures are corrected to what synthesis gives:
 =========================== ============== ==================================================================
 Item                        Cells          Notes
 =========================== ============== ==================================================================
-Partition, synthesis        22,549         7,107 registers, 16 macros; r01
-Partition, placed           about 26,000   with 1,163 port buffers and repair buffers; r05
-Top's own, synthesis        15,099         4,320 registers; r05
-Top's own, placed           24,179         with about 9,080 port buffers; r05
-Block                       about 232,000  placed, against the planned 208,000
+Partition, synthesis        22,453         7,107 registers, 16 macros; r08
+Partition, routed           30,655         with port buffers, about 3,100 hold cells and the clock tree; r08
+Top's own, synthesis        15,099         4,320 registers; r09
+Top's own, routed           47,384         9,080 port buffers, 2,088 egress crossing buffers, about 3,200
+                                           hold cells, the clock trees and repair; r09
+Block                       about 292,000  routed, against the planned 208,000
 =========================== ============== ==================================================================
 
 About 3,900 cells of each partition are inverters, because the only scan flop of the kit (``SDFHx*``) has an
@@ -219,21 +248,37 @@ synthesis step provable for the equivalence check. The top's spine pipeline (r03
 Floorplan
 ---------
 
-The die is 624.9 x 312.7 um (2:1). The eight partitions sit in two rows of four, all in orientation R0, with
+The die is 664.2 x 332.1 um (2:1), and its outline is fixed from RTL freeze on. The eight partitions
+(138.672 x 126.36 um each, with their 1.08 um margins) sit in two rows of four, all in orientation R0, with
 10.8 um channels between neighbours and a 40.5 um spine between the rows. Column ``c`` holds port ``2c`` in the
 south row and ``2c+1`` in the north row, so the ingress pin groups (south edge) and egress pin groups (north
-edge) run in port order from west to east. The slot timer, schedule and ring master sit at the spine's west
-end by the slot-timing and ring pins, and each column's slot broadcast and counters sit in the spine at that
-column.
+edge) run in port order from west to east. The lower left corners of the partitions are:
 
-Each partition core is 136.5 x 124.2 um, sized for 52% of cells and macros from the synthesized area (4,324 um2
-of cells at scan size and 4,494 um2 of macros). The sixteen macros (8.36 x 33.6 um, pins on one long edge on
-M4) form a centred block of two rows, bank 0 south and bank 1 north, each row four face-to-face pairs whose pins
-share a 6 um channel. Ingress pins are on the south edge and egress pins on the north edge, each in bit order,
-and the clock, reset, slot, ring, event and scan pins sit together at the middle of the west edge.
+======== ============= ============= =========================================================
+Column   South row     North row     Notes
+======== ============= ============= =========================================================
+0        ``u_port0``   ``u_port1``   at x = 70.632 um
+1        ``u_port2``   ``u_port3``   at x = 220.104 um
+2        ``u_port4``   ``u_port5``   at x = 369.576 um
+3        ``u_port6``   ``u_port7``   at x = 519.048 um
+======== ============= ============= =========================================================
+
+The south row stands at y = 19.44 um and the north row at y = 186.3 um. The south and north port margins are
+18.36 um tall. A port's pins take half of its column's edge but reach across the whole partition, so up to
+about 350 wires cross one line of the margin; at 8.64 um the router could not clear them. The west margin (69.6
+um) holds the slot timer, schedule and ring master with the spine west of column 0's middle, by the slot-timing
+and ring pins. Each column's slot broadcast and counters sit in the spine at that column. The top's supply
+bumps form an array of 40 um pitch for each rail, over the M9 straps.
+
+Each partition core is 136.35 x 124.2 um, sized for 52% of cells and macros from the synthesized area (4,324
+um2 of cells at scan size and 4,494 um2 of macros). The sixteen macros (8.36 x 33.6 um, pins on one long edge
+on M4) form a centred block of two rows, bank 0 south and bank 1 north, each row four face-to-face pairs whose
+pins share a 6 um channel. Ingress pins are on the south edge and egress pins on the north edge, each in bit
+order, and the clock, reset, slot, ring, event and scan pins sit together at the middle of the west edge.
 
 Partitions route on M1 to M6. A third of the M6 tracks over a partition (bands of 1.8 um in every 5.4 um) stay
-free for the top's crossing wires, which run on M6 and M7.
+free for the top's crossing wires, which run on M6 and M7. The partition also keeps its own M6 off 0.6 um along
+its south and north edges and its M5 off 0.6 um along its west edge, where the top reaches its pins.
 
 Timing budget
 -------------
@@ -258,7 +303,8 @@ Partition ports                 Input delay (max)  Output delay (max)  Minimum
 ``eg_*``                                           500 ps             -10 ps
 slot, reset, events             282 ps                                -10 ps
 ring                            4 ns               4 ns               0
-scan                            30% of the period  30% of the period  0
+scan, core chains 0 to 4        600 ps             600 ps             0
+scan, ring chain 5              3 ns               3 ns               0
 =============================== ================== ================== ========================================
 
 At FF with a minimum input delay of 0 at the top, a near-row ingress input holds only while the partition's

@@ -38,12 +38,17 @@ bag_port_check: $(BAG_PORT_BUILD)/5_place.odb
 bag_port_equiv: $(BAG_PORT_BUILD)/5_place.odb
 	$(call equivalence_job,$(BAG_PORT_BUILD),bag_port,$(BAG_PORT_RTL),$(BAG_PORT_BUILD)/5_place.odb)
 
-bag_port_image: doc/images/bag_port_placed.png
+bag_port_image: doc/images/bag_port_placed.png doc/images/bag_port_routed.png
 
 doc/images/bag_port_placed.png: $(BAG_PORT_BUILD)/5_place.odb flow/bag_port/image.tcl
+doc/images/bag_port_routed.png: $(BAG_PORT_BUILD)/final.odb flow/bag_port/image.tcl
+
+doc/images/bag_port_placed.png doc/images/bag_port_routed.png:
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen BAG_PORT_BUILD=$(BAG_PORT_BUILD) BAG_PORT_IMAGE=$@ \
+	  BAG_PORT_IMAGE_STAGE=$(if $(findstring routed,$@),final,5_place) \
 	  openroad -exit -no_init flow/bag_port/image.tcl > $(BAG_PORT_BUILD)/image.log 2>&1
+	$(if $(findstring routed,$@),convert $@ -resize 800x -colors 64 $@)
 
 # abstract and timing views for the top, from the routed partition, one corner per session
 BAG_PORT_VIEW_SOURCE ?= final

@@ -70,10 +70,14 @@ bag_top_check_synth: $(BAG_TOP_BUILD)/synth.v bag_port_views
 bag_top_check: $(BAG_TOP_BUILD)/5_place.odb bag_port_views
 	signoff run signoff/bag_top.toml --early $(BAG_TOP_BUILD)/5_place.def --out build/signoff/bag_top.early
 
-bag_top_image: doc/images/bag_top_placed.png
+bag_top_image: doc/images/bag_top_placed.png doc/images/bag_top_routed.png
 
 doc/images/bag_top_placed.png: $(BAG_TOP_BUILD)/5_place.odb flow/bag_top/image.tcl
+doc/images/bag_top_routed.png: $(BAG_TOP_BUILD)/final.odb flow/bag_top/image.tcl
+
+doc/images/bag_top_placed.png doc/images/bag_top_routed.png:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen BAG_TOP_BUILD=$(BAG_TOP_BUILD) BAG_PORT_LEF=$(BAG_PORT_LEF) BAG_TOP_IMAGE=$(BAG_TOP_BUILD)/placed.png \
+	QT_QPA_PLATFORM=offscreen BAG_TOP_BUILD=$(BAG_TOP_BUILD) BAG_PORT_LEF=$(BAG_PORT_LEF) BAG_TOP_IMAGE=$(BAG_TOP_BUILD)/picture.png \
+	  BAG_TOP_IMAGE_STAGE=$(if $(findstring routed,$@),final,5_place) \
 	  openroad -exit -no_init flow/bag_top/image.tcl > $(BAG_TOP_BUILD)/image.log 2>&1
-	convert $(BAG_TOP_BUILD)/placed.png -resize 1000x -colors 64 $@
+	convert $(BAG_TOP_BUILD)/picture.png -resize 1000x -colors 64 $@

@@ -59,3 +59,8 @@ Still failing: drc, with 218 markers of M4.S.2, all inside the macros. The kit's
 The kit has no layout of the macro, and the GDS carries the abstract's pins as a stand-in so that LVS can trace to
 them. Gate-level simulation failed every run from a random start, with a ring frame after reset that the RTL does
 not send; that is being traced. The record check needs a recorded run.
+
+.. image:: ../doc/images/bag_port_routed.png
+   :width: 400
+
+The routed partition: the macro block in the middle, ingress logic south of it and the framer north.

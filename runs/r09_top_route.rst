@@ -61,3 +61,8 @@ for an ECO on the routed top. The M4.S.2 markers are those of the partitions' ma
 failures were the bench's power-up ring monitor, fixed since. The levels check waits for a passing partition
 run. The top's IR drop counts only its own cells, since the partitions' power is added only once the partition's
 own run passes.
+
+.. image:: ../doc/images/bag_top_routed.png
+   :width: 480
+
+The routed top: the crossing wires on M7 over the partitions, the H-tree and spine logic between the rows.

@@ -1,0 +1,19 @@
+name,figure,value
+bag_port,bench_payload_gbps,1092
+bag_port,bench_port_gbps,544
+bag_port,bench_slot_latency,8
+bag_port,bench_workload_from_ns,26891
+bag_port,bench_workload_to_ns,46981
+bag_port,cell_area_um2,4901.62
+bag_port,core_area_um2,16934.7
+bag_port,die_area_um2,17502.1
+bag_port,excepted_endpoints,15508
+bag_port,exceptions,9
+bag_port,hold_slack_ns,0.006497
+bag_port,max_delays_ns,10.9412
+bag_port,period_ns,0.94118
+bag_port,power_mw,99.4226
+bag_port,setup_slack_ns,0.028992
+bag_port,synth_cells,22453
+bag_port,timed_endpoints,40024
+bag_port,wire_length_um,234462

@@ -17,3 +17,21 @@ bag_port,setup_slack_ns,0.028992
 bag_port,synth_cells,22453
 bag_port,timed_endpoints,40024
 bag_port,wire_length_um,234462
+bag_top,bench_payload_gbps,1092
+bag_top,bench_port_gbps,544
+bag_top,bench_slot_latency,8
+bag_top,bench_workload_from_ns,26891
+bag_top,bench_workload_to_ns,46981
+bag_top,cell_area_um2,5716.28
+bag_top,core_area_um2,218433
+bag_top,die_area_um2,220581
+bag_top,excepted_endpoints,9196
+bag_top,exceptions,15
+bag_top,hold_slack_ns,-0.022802
+bag_top,max_delays_ns,21.9008
+bag_top,period_ns,0.94118
+bag_top,power_mw,7.65791
+bag_top,setup_slack_ns,-0.010343
+bag_top,synth_cells,15099
+bag_top,timed_endpoints,40324
+bag_top,wire_length_um,1.49663e+06

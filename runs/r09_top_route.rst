@@ -54,7 +54,22 @@ The sign-off command's first whole run of the top (``signoff run signoff/bag_top
     FAIL  levels       0 of 1 items passed
     figures: ir_drop_pct=0.5703 placed_cells=47384 utilisation_pct=66.9 router_violations=0
 
-The shift-mode setup misses came from a crossing bound of 941 ps applied to ``scan_en``, which is timed against
+A second whole run at commit caf9810, with the shift-mode bound corrected and the bench's power-up fix, gives:
+
+::
+
+    OPEN  slack        31 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  drc          3 of 4 items passed
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN bag_top (not signed off): 26 passed; open: drc, slack, levels
+
+The block's own checks on these outputs: the top floorplan check, the SLVT share (0%), the scan shift through
+all 53 chains (61,176 flops) and the IR drop over the levels (0.98% on VDD, 0.97% on VSS) pass. Flat timing
+fails: setup -67.5 ps at SS, hold -90.3 ps, and the partitions' port registers lie from -25.4 to +41.6 ps of
+the top's mean, because the H-tree's halves differ by 42 ps.
+
+The shift-mode setup misses of the first run came from a crossing bound of 941 ps applied to ``scan_en``, which is timed against
 both clocks; that bound is now one shift period. The ingress misses sit behind hold cells (a 77 ps HB cell on
 ``ig2_tkeep[6]``) that hold repair put in for FF, and the scan output of column 3 misses by 7.7 ps; both are left
 for an ECO on the routed top. The M4.S.2 markers are those of the partitions' macros (r08). The gate-level

@@ -102,8 +102,8 @@ foreach line [split $text \n] {
     set pin [get_ports -quiet $name]
   }
   # An output pin left open (such as a full adder's sum) has no net, and the lookup fails on it.
-  if {[catch {get_nets -of_objects $pin} net] || $net eq ""} continue
-  with_output_to_variable net_text { report_net [get_full_name $net] }
+  if {[catch {get_full_name [get_nets -of_objects $pin]} net] || $net eq ""} continue
+  with_output_to_variable net_text { report_net $net }
   if {[regexp {Number of loads: (\d+)} $net_text -> loads] && $loads > 0} {
     lappend unannotated $name
   }

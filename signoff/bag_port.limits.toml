@@ -32,3 +32,8 @@ name = "clk_ring"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline fixed at RTL freeze: 138.672 x 126.36 um, a core sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17523

@@ -84,3 +84,8 @@ min = 544
 [[goal]]
 figure = "bench_max_slot_latency"
 max = 9
+
+# outline fixed at RTL freeze: 664.2 x 332.1 um, from eight partitions sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 220581

@@ -19,7 +19,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--allow-empty", default=r"fakeregfile_.*",
-                        help="macros that have no layout and keep their LEF pins (regular expression)")
+                        help="macros that have no layout; each is streamed as a cell with no shapes "
+                             "(regular expression)")
     parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=GDS",
                         help="hardened block whose own GDS replaces its abstract")
@@ -39,7 +40,8 @@ def main():
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
 
-    # Every macro is read from its LEF, so that one without a layout keeps its pins and their labels.
+    # Every macro is read from its LEF; one without a layout is emptied below, so that the GDS places it
+    # as a cell with no shapes, which sign-off takes as a black box drawn from its abstract's pins.
     # The floorplan's placement keep-outs are left out of the stream.
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.produce_placement_blockages = False
@@ -66,6 +68,7 @@ def main():
             cell.copy_tree(cells.cell(cell.name))
             replaced += 1
         elif allow_empty.fullmatch(cell.name):
+            cell.clear()
             kept.append(cell.name)
         else:
             missing.append(cell.name)
@@ -93,7 +96,7 @@ def main():
 
     layout.write(args.output)
     print(f"merge_gds: {replaced} cells from {os.path.basename(cell_gds)} and the blocks' GDS, "
-          f"kept as LEF pins: {', '.join(sorted(kept)) or 'none'}, top cell {top.name}, wrote {args.output}")
+          f"streamed with no shapes: {', '.join(sorted(kept)) or 'none'}, top cell {top.name}, wrote {args.output}")
 
 
 if __name__ == "__main__":

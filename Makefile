@@ -53,6 +53,17 @@ withdrawn_macro:
 remap:
 	python3 scripts/memory_remap.py --output doc/memory_remap_table.rst
 
+remap_check:
+	python3 scripts/memory_remap.py --check
+
+# pin tables of both levels, from the final layouts, and their check against the layouts and the pin plan
+.PHONY: pins pins_check remap_check
+pins:
+	python3 scripts/pin_table.py
+
+pins_check:
+	python3 scripts/pin_table.py --check
+
 # flat timing of the top with the partitions as netlists, from the sign-off outputs of both levels
 FLAT_TIMING_SIGNOFF ?= build/signoff/bag_top
 FLAT_TIMING_PARTITION ?= build/signoff/bag_port

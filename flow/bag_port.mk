@@ -3,6 +3,7 @@
 BAG_PORT_BUILD := build/bag_port
 BAG_PORT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bag_port.json"))["files"]))')
 BAG_PORT_SDC := constraints/bag_port.func.sdc
+BAG_PORT_SHIFT_SDC := constraints/bag_port.shift.sdc
 
 .PHONY: bag_port_synth bag_port_floorplan bag_port_place bag_port_check bag_port_equiv bag_port_image
 
@@ -19,6 +20,7 @@ $(BAG_PORT_BUILD)/synth.v: $(call content,bag_port_synth,$(BAG_PORT_RTL) $(BAG_P
 $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_BUILD := $(BAG_PORT_BUILD)
 $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_THREADS := $(TOOL_THREADS)
 $(BAG_PORT_BUILD)/%.odb: export BAG_PORT_SDC := $(BAG_PORT_SDC)
+$(BAG_PORT_BUILD)/%.odb: export BAG_PORT_SHIFT_SDC := $(BAG_PORT_SHIFT_SDC)
 
 $(BAG_PORT_BUILD)/1_floorplan.odb: $(BAG_PORT_BUILD)/synth.v $(call content,bag_port_1_floorplan,flow/bag_port/floorplan.tcl)
 $(BAG_PORT_BUILD)/2_taps.odb: $(BAG_PORT_BUILD)/1_floorplan.odb $(call content,bag_port_2_taps,flow/bag_port/taps.tcl)

@@ -1,9 +1,10 @@
 # Port partition: clock tree, routing, final database and GDS
 
-.PHONY: bag_port_cts bag_port_route bag_port_final bag_port_gds
+.PHONY: bag_port_cts bag_port_route bag_port_eco bag_port_final bag_port_gds
 
 bag_port_cts: $(BAG_PORT_BUILD)/6_cts.odb
 bag_port_route: $(BAG_PORT_BUILD)/7_route.odb
+bag_port_eco: $(BAG_PORT_BUILD)/8_eco.odb
 bag_port_final: $(BAG_PORT_BUILD)/final.odb
 bag_port_gds: $(BAG_PORT_BUILD)/final.gds
 
@@ -12,13 +13,21 @@ bag_port_gds: $(BAG_PORT_BUILD)/final.gds
 BAG_PORT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/bag_port_*.tcl)
 $(BAG_PORT_BUILD)/6_cts.odb $(BAG_PORT_BUILD)/7_route.odb: export BAG_PORT_HOOKS := $(LAYOUT_HOOKS)
 
-$(BAG_PORT_BUILD)/6_cts.odb: $(BAG_PORT_BUILD)/5_place.odb $(call content,bag_port_6_cts,flow/bag_port/cts.tcl $(BAG_PORT_SDC) $(BAG_PORT_HOOK_FILES))
-$(BAG_PORT_BUILD)/7_route.odb: $(BAG_PORT_BUILD)/6_cts.odb $(call content,bag_port_7_route,flow/bag_port/route.tcl $(BAG_PORT_SDC) $(BAG_PORT_HOOK_FILES))
+$(BAG_PORT_BUILD)/6_cts.odb: $(BAG_PORT_BUILD)/5_place.odb $(call content,bag_port_6_cts,flow/bag_port/cts.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(BAG_PORT_HOOK_FILES))
+$(BAG_PORT_BUILD)/7_route.odb: $(BAG_PORT_BUILD)/6_cts.odb $(call content,bag_port_7_route,flow/bag_port/route.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(BAG_PORT_HOOK_FILES))
+
+# ECO round on extracted wires, in both modes
+$(BAG_PORT_BUILD)/8_eco.odb: $(BAG_PORT_BUILD)/7_route.odb \
+    $(call content,bag_port_8_eco,flow/eco.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_port_eco.tcl))
+	ECO_BUILD=$(BAG_PORT_BUILD) ECO_LEVEL=bag_port ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_PORT_SDC) \
+	  ECO_SHIFT_SDC=$(BAG_PORT_SHIFT_SDC) ECO_VIEWS= ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_HOOKS=$(LAYOUT_HOOKS) \
+	  $(LAYOUT) flow/eco.tcl > $(BAG_PORT_BUILD)/8_eco.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/8_eco.log; exit 1)
+	cat $(BAG_PORT_BUILD)/eco_report.txt
 
 # fill, final database, DEF and netlist
 $(BAG_PORT_BUILD)/final.def $(BAG_PORT_BUILD)/final.v: $(BAG_PORT_BUILD)/final.odb
 
-$(BAG_PORT_BUILD)/final.odb: $(BAG_PORT_BUILD)/7_route.odb $(call content,bag_port_final,flow/bag_port/final.tcl $(BAG_PORT_SDC))
+$(BAG_PORT_BUILD)/final.odb: $(BAG_PORT_BUILD)/8_eco.odb $(call content,bag_port_final,flow/bag_port/final.tcl $(BAG_PORT_SDC))
 	$(LAYOUT) flow/bag_port/final.tcl > $(BAG_PORT_BUILD)/final.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/final.log; exit 1)
 
 # GDS from the final DEF, the kit's cell layouts and the macro's

@@ -22,6 +22,8 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 INGRESS = {"tdata": 512, "tkeep": 64, "tuser": 18, "tvalid": 1, "tlast": 1, "tready": 1}
 EGRESS = {"data": 512, "valid": 1, "sob": 1, "eob": 1, "eop": 1, "mty": 6}
 WEST_PREFIXES = ("ring_", "ts_", "scan_", "clk_", "rst_")
+TOP_CHAINS = 5
+PARTITION_CHAINS = 6
 SUPPLIES = ("VDD", "VSS")
 
 
@@ -217,6 +219,45 @@ def port_of(name):
     return found.group(1), int(found.group(2)), found.group(3), int(found.group(4)) if found.group(4) else None
 
 
+def partition_chain(name):
+    """The port whose partition a top scan pin serves, or None for the top's own chains and scan_en."""
+    found = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", name)
+    if found is None or int(found.group(1)) < TOP_CHAINS:
+        return None
+    return (int(found.group(1)) - TOP_CHAINS) // PARTITION_CHAINS
+
+
+def check_scan_pins(table, design, size):
+    """Column 0's partition scan pins on the west edge, the other columns' beside their column on the
+    south edge (south partition) or north edge (north partition)."""
+    pins = design["pins"]
+    die = design["die"]
+    place = {name: value[1:] for name, value in design["components"].items() if value[0] == PARTITION}
+    wrong = []
+    count = 0
+    for name in pins:
+        port = partition_chain(name)
+        if port is None:
+            continue
+        count += 1
+        pin = pins[name]
+        column = port // 2
+        left = place.get("u_port%d" % port, (None,))[0]
+        if pin["x"] is None or pin["y"] is None or left is None:
+            wrong.append(name)
+        elif column == 0:
+            if abs(pin["x"] - die[0]) > EDGE_TOLERANCE:
+                wrong.append(name)
+        else:
+            edge = die[1] if port % 2 == 0 else die[3]
+            if abs(pin["y"] - edge) > EDGE_TOLERANCE or not left - CHANNEL_LIMIT <= pin["x"] <= left + size[0]:
+                wrong.append(name)
+    expected = (PORTS * PARTITION_CHAINS) * 2
+    table.add("partition scan pins beside their column (column 0 west, others south or north)",
+              "%d of %d%s" % (count - len(wrong), expected, ", not " + " ".join(sorted(wrong)[:3]) if wrong else ""),
+              count == expected and not wrong)
+
+
 def check_pins(table, design):
     pins = design["pins"]
     die = design["die"]
@@ -229,6 +270,8 @@ def check_pins(table, design):
         parts = port_of(name)
         if parts:
             ports[parts[0]][parts[1]].append((name, parts[2], parts[3]))
+        elif partition_chain(name) is not None:
+            continue
         elif name.startswith(WEST_PREFIXES):
             west.append(name)
         else:
@@ -258,7 +301,7 @@ def check_pins(table, design):
     egress = [name for port in ports["eg"].values() for name, _, _ in port]
     for label, names, axis, edge in (("ingress pins on the south edge", ingress, "y", die[1]),
                                      ("egress pins on the north edge", egress, "y", die[3]),
-                                     ("ring, ts, scan, clock and reset pins on the west edge", west, "x", die[0])):
+                                     ("ring, ts, top scan, clock and reset pins on the west edge", west, "x", die[0])):
         wrong = off_edge(names, axis, edge)
         table.add(label, "%d of %d%s" % (len(names) - len(wrong), len(names),
                                          ", not " + " ".join(sorted(wrong)[:3]) if wrong else ""),
@@ -336,6 +379,7 @@ def main():
               "%.3f:1" % aspect, abs(aspect - ASPECT) <= ASPECT_TOLERANCE)
     check_partitions(table, design, size)
     check_pins(table, design)
+    check_scan_pins(table, design, size)
     check_layers(table, design)
     table.show()
     print("top floorplan check: %s" % ("FAIL, %d missed" % table.misses if table.misses else "PASS"))

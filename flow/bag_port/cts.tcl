@@ -8,6 +8,7 @@ set_thread_count $::env(BAG_PORT_THREADS)
 # Hold is repaired at FF in the same session as setup at SS, so both corners are loaded.
 set lib_dir $platform/lib/NLDM
 define_corners ss ff
+set corner_libs {}
 foreach corner {SS FF} {
   foreach lib [list \
       asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
@@ -17,10 +18,11 @@ foreach corner {SS FF} {
       asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
       fakeregfile_128x64.lib] {
     read_liberty -corner [string tolower $corner] $lib_dir/$lib
+    dict lappend corner_libs [string tolower $corner] $lib_dir/$lib
   }
 }
 read_db $build/5_place.odb
-read_sdc $::env(BAG_PORT_SDC)
+read_sdc -mode func $::env(BAG_PORT_SDC)
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -118,7 +120,7 @@ estimate_parasitics -placement
 # constraints against the built tree
 # The port delays count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(BAG_PORT_SDC)
+read_sdc -mode func $::env(BAG_PORT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -226,6 +228,12 @@ dict for {net pins} $late_pins {
 puts "cts: $count buffers delay [llength [concat {*}[dict values $late_pins]]] ingress registers"
 detailed_placement
 estimate_parasitics -placement
+
+# shift mode
+# Hold is repaired in the shift mode too, where scan_en is free: at the top it reached a ring
+# synchronizer's scan enable 23 ps early (run r09).
+source [file dirname [info script]]/../shift_mode.tcl
+add_shift_mode $::env(BAG_PORT_SHIFT_SDC) $corner_libs
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set before [llength [$block getInsts]]

@@ -7,6 +7,7 @@ set_thread_count $::env(BAG_PORT_THREADS)
 # timing views at SS and FF
 set lib_dir $platform/lib/NLDM
 define_corners ss ff
+set corner_libs {}
 foreach corner {SS FF} {
   foreach lib [list \
       asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
@@ -16,11 +17,12 @@ foreach corner {SS FF} {
       asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
       fakeregfile_128x64.lib] {
     read_liberty -corner [string tolower $corner] $lib_dir/$lib
+    dict lappend corner_libs [string tolower $corner] $lib_dir/$lib
   }
 }
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(BAG_PORT_SDC)
+read_sdc -mode func $::env(BAG_PORT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -41,6 +43,12 @@ close $channel
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+
+# shift mode
+# Hold is repaired in the shift mode too, where scan_en is free: at the top it reached a ring
+# synchronizer's scan enable 23 ps early (run r09).
+source [file dirname [info script]]/../shift_mode.tcl
+add_shift_mode $::env(BAG_PORT_SHIFT_SDC) $corner_libs
 
 # repair on global routes
 # Detailed routing took about 7 ps from the ingress checks behind ig_tuser, hence the setup margin.

@@ -9,6 +9,7 @@ set_thread_count $::env(BAG_TOP_THREADS)
 # of that corner, which carries the partition's own clock insertion.
 set lib_dir $platform/lib/NLDM
 define_corners ss ff
+set corner_libs {}
 foreach corner {SS FF} {
   foreach lib [list \
       asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
@@ -18,11 +19,13 @@ foreach corner {SS FF} {
       asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
       fakeregfile_128x64.lib] {
     read_liberty -corner [string tolower $corner] $lib_dir/$lib
+    dict lappend corner_libs [string tolower $corner] $lib_dir/$lib
   }
   read_liberty -corner [string tolower $corner] $::env(BAG_PORT_VIEWS)/bag_port_[string tolower $corner].lib
+  dict lappend corner_libs [string tolower $corner] $::env(BAG_PORT_VIEWS)/bag_port_[string tolower $corner].lib
 }
 read_db $build/5_place.odb
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -138,13 +141,17 @@ foreach half {0 1} {
 }
 
 # The top's register tree hangs on the branch's middle, so that the two share the feed from the port
-# and its derates cancel on paths between the top's registers and the partitions.
+# and its derates cancel on paths between the top's registers and the partitions. Its root stands
+# near the clock port, 230 um west of the middle, and takes its own buffer there. Hung on the middle
+# net itself, that wire ran along the west arm and loaded it alone: the west half's pins saw the
+# clock 38 ps after the east half's at SS (run r09).
 set top_root ""
+set top_net [add_clock_buffer partition_clock_top $middle_net $middle_x [expr {$spine_y - 4 * 0.27}]]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {![string match clkbuf_* [$inst getName]]} continue
   $iterm disconnect
-  $iterm connect $middle_net
+  $iterm connect $top_net
   set top_root $inst
 }
 if {$top_root eq ""} {
@@ -158,7 +165,7 @@ foreach inst $clock_buffers {
 # constraints against the built tree
 source [file dirname [info script]]/clock_offset.tcl
 set ::clock_tree_built 1
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -199,7 +206,7 @@ close $channel
 set delays [align_partition_clocks $partitions $top_root clock_delay placement]
 
 # The port delays refer to a register near the mean arrival, which the delays above may have moved.
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set channel [open $report a]
@@ -218,6 +225,12 @@ report_tns -min -digits 1 >> $report
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
+# shift mode
+# Hold is repaired in the shift mode too, where scan_en is free: at the top it reached a ring
+# synchronizer's scan enable 23 ps early (run r09).
+source [file dirname [info script]]/../shift_mode.tcl
+add_shift_mode $::env(BAG_TOP_SHIFT_SDC) $corner_libs
+
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 6 -skip_pin_swap

@@ -19,7 +19,7 @@ foreach corner {SS FF} {
   }
   read_liberty -corner [string tolower $corner] $::env(BAG_PORT_VIEWS)/bag_port_[string tolower $corner].lib
 }
-read_db $build/7_route.odb
+read_db $build/8_eco.odb
 
 # row fill
 # Decap cells first, the widest taking each gap, so that the rows hold a fifth of the instances that
@@ -46,7 +46,7 @@ write_verilog -remove_cells $fill_cells $build/final.v
 
 # timing on extracted parasitics
 set ::clock_tree_built 1
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef

@@ -190,9 +190,7 @@ dict for {column left} $column_left {
 
 # west pins
 # Clocks, resets, slot timing and the ring face the middle of the spine's west end, where their logic
-# sits. The scan pins of each column sit in bands north and south of them, the farthest column's
-# nearest the spine, since its chains run the whole length of the spine in functional mode too. The
-# top's own chains and scan_en take the outermost bands.
+# sits. The top's own chains and scan_en take a band south of them.
 set west_pins {}
 foreach pattern {clk_core clk_ring rst_core_n rst_ring_n ts_sync ring_in_* ring_out_*} {
   lappend west_pins {*}[bus_bits $pattern]
@@ -200,6 +198,20 @@ foreach pattern {clk_core clk_ring rst_core_n rst_ring_n ts_sync ring_in_* ring_
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set band 10.0
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$spine_middle - $band}]-[expr {$spine_middle + $band}]
+set top_scan {scan_en}
+for {set chain 0} {$chain < 5} {incr chain} {
+  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set distance [expr {5 * $band}]
+set_io_pin_constraint -pin_names $top_scan -region left:[expr {$spine_middle - $distance - $band}]-[expr {$spine_middle - $distance}]
+
+# partition scan pins
+# Each partition's chains start and end at its own scan pins, mid-way up its west edge. Their top pins
+# sit beside the column, so that a chain's wires stay short in functional mode too: from the far
+# column's partitions to the west edge they ran 500 um, and scan_out[51] missed its budget (run r09).
+# Columns 1 to 3 take them on the south edge for the south partition and on the north edge for the
+# north one, over the channel west of the column, where the port groups leave room. Column 0 takes
+# them on the west edge, level with its partitions' scan pins.
 proc chain_pins {port} {
   set pins {}
   for {set chain [expr {5 + 6 * $port}]} {$chain < 11 + 6 * $port} {incr chain} {
@@ -207,19 +219,26 @@ proc chain_pins {port} {
   }
   return $pins
 }
-for {set column 3} {$column >= 0} {incr column -1} {
-  set distance [expr {$band + (3 - $column) * $band}]
-  set_io_pin_constraint -pin_names [chain_pins [expr {2 * $column}]] \
-    -region left:[expr {$spine_middle - $distance - $band}]-[expr {$spine_middle - $distance}]
-  set_io_pin_constraint -pin_names [chain_pins [expr {2 * $column + 1}]] \
-    -region left:[expr {$spine_middle + $distance}]-[expr {$spine_middle + $distance + $band}]
+set scan_low 1e9
+set scan_high -1e9
+foreach mterm [$partition getMTerms] {
+  if {![string match scan_* [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  set scan_low [expr {min($scan_low, [$box yMin] / double($dbu))}]
+  set scan_high [expr {max($scan_high, [$box yMax] / double($dbu))}]
 }
-set top_scan {scan_en}
-for {set chain 0} {$chain < 5} {incr chain} {
-  lappend top_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+set scan_middle [expr {($scan_low + $scan_high) / 2}]
+dict for {column left} $column_left {
+  foreach port [list [expr {2 * $column}] [expr {2 * $column + 1}]] row_y [list $south_y $north_y] edge {bottom top} {
+    if {$column == 0} {
+      set y [expr {$row_y + $scan_middle}]
+      set region left:[expr {$y - $band / 2}]-[expr {$y + $band / 2}]
+    } else {
+      set region $edge:[expr {$left - $channel / 2}]-[expr {$left - $channel / 2 + $band}]
+    }
+    set_io_pin_constraint -pin_names [chain_pins $port] -region $region
+  }
 }
-set distance [expr {5 * $band}]
-set_io_pin_constraint -pin_names $top_scan -region left:[expr {$spine_middle - $distance - $band}]-[expr {$spine_middle - $distance}]
 
 place_pins -hor_layers M4 -ver_layers M5
 

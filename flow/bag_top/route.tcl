@@ -7,6 +7,7 @@ set_thread_count $::env(BAG_TOP_THREADS)
 # timing views at SS and FF
 set lib_dir $platform/lib/NLDM
 define_corners ss ff
+set corner_libs {}
 foreach corner {SS FF} {
   foreach lib [list \
       asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib \
@@ -16,12 +17,14 @@ foreach corner {SS FF} {
       asap7sc7p5t_OA_LVT_${corner}_nldm_211120.lib.gz \
       fakeregfile_128x64.lib] {
     read_liberty -corner [string tolower $corner] $lib_dir/$lib
+    dict lappend corner_libs [string tolower $corner] $lib_dir/$lib
   }
   read_liberty -corner [string tolower $corner] $::env(BAG_PORT_VIEWS)/bag_port_[string tolower $corner].lib
+  dict lappend corner_libs [string tolower $corner] $::env(BAG_PORT_VIEWS)/bag_port_[string tolower $corner].lib
 }
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -54,13 +57,19 @@ for {set port 0} {$port < 8} {incr port} {
 }
 global_route -start_incremental
 set delays [align_partition_clocks $partitions [$block findInst clkbuf_0_clk_core] clock_align global_routing]
-read_sdc $::env(BAG_TOP_SDC)
+read_sdc -mode func $::env(BAG_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set channel [open $report a]
 puts $channel [format "\npartition port registers against the top's mean: %.1f ps at SS, %.1f ps at FF, after %d more delays" \
   [clock_offset ss $partitions] [clock_offset ff $partitions] $delays]
 close $channel
+
+# shift mode
+# Hold is repaired in the shift mode too, where scan_en is free: at the top it reached a ring
+# synchronizer's scan enable 23 ps early (run r09).
+source [file dirname [info script]]/../shift_mode.tcl
+add_shift_mode $::env(BAG_TOP_SHIFT_SDC) $corner_libs
 
 # repair on global routes
 repair_timing -setup -setup_margin 10 -skip_pin_swap

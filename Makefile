@@ -69,10 +69,17 @@ FLAT_TIMING_SIGNOFF ?= build/signoff/bag_top
 FLAT_TIMING_PARTITION ?= build/signoff/bag_port
 FLAT_TIMING_BUILD ?= build/checks/flat_timing
 
-.PHONY: flat_timing
+FLAT_TIMING_CONSTRAINTS ?= constraints
+
+.PHONY: flat_timing selftest_signoff
 flat_timing:
 	python3 scripts/flat_timing.py --layout '$(LAYOUT)' --signoff $(FLAT_TIMING_SIGNOFF) \
-	  --partition-signoff $(FLAT_TIMING_PARTITION) --build $(FLAT_TIMING_BUILD)
+	  --partition-signoff $(FLAT_TIMING_PARTITION) --constraints $(FLAT_TIMING_CONSTRAINTS) \
+	  --build $(FLAT_TIMING_BUILD)
+
+# the own checks that need the sign-off outputs, each on a bad input
+selftest_signoff:
+	python3 scripts/selftest.py --signoff
 
 # hand-off views of both levels for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC
 HANDOFF := build/handoff

@@ -15,17 +15,27 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/flat_timing.tcl"
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
+CLOCKS = ["clk_core", "clk_ring"]
 PARTITIONS = {"bag_top": [f"u_port{port}" for port in range(8)], "bag_port": []}
 
 # Port budgets count from the mean clock arrival at the top's own registers, and every partition's port
 # registers must land within this much of it, at every corner.
 PORT_REGISTER_WINDOW_PS = 30.0
 
+# Port delays must count from the mean arrival of the top's own registers of their clock, as in the top's
+# sign-off. The SDC can only name a register there, and where no register of the top lies this close to
+# the mean (clk_ring's sit in two groups 30 ps apart), the one nearest to it is what the top's sign-off
+# takes too, so that one passes at its own offset, give or take the 0.01 ps that the session prints.
+REFERENCE_LIMIT_PS = 1.0
+
 FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "unclocked", "unconstrained"]
 CROSSING_FIGURES = ["crossing_setup_wns", "crossing_hold_wns"]
 FIGURE = re.compile(r"^flat figure (\S+) (\S+)$", re.MULTILINE)
 TOP_CLOCK = re.compile(r"^flat clock top registers (\d+) mean (\S+)$", re.MULTILINE)
-REFERENCE = re.compile(r"^flat clock reference (\S+) (\S+) offset (\S+)$", re.MULTILINE)
+CLOCK_MEAN = re.compile(r"^flat clock mean (\S+) (\S+) registers (\d+) nearest (\S+)$", re.MULTILINE)
+REFERENCE = re.compile(r"^flat clock reference (\S+) (\S+) delays (\d+) arrival (\S+) offset (\S+)$", re.MULTILINE)
+UNREFERENCED = re.compile(r"^flat clock unreferenced (\S+) (\d+)$", re.MULTILINE)
+CUT = re.compile(r"^flat clock cut (\S+) partition registers (\d+)$", re.MULTILINE)
 PARTITION_CLOCK = re.compile(
     r"^flat clock (\S+) registers (\d+) untraced (\d+) insertion (\S+) delivered (\S+) offset (\S+) "
     r"earliest (\S+) latest (\S+)$", re.MULTILINE)
@@ -36,7 +46,7 @@ def session_inputs(args, mode, corner):
     inputs = {
         "FLAT_TOP_NETLIST": level / "layout/final.v",
         "FLAT_TOP_SPEF": level / f"parasitics/{corner}.spef",
-        "FLAT_SDC": ROOT / f"constraints/{args.level}.{mode}.sdc",
+        "FLAT_SDC": pathlib.Path(args.constraints) / f"{args.level}.{mode}.sdc",
     }
     if PARTITIONS[args.level]:
         partition = pathlib.Path(args.partition_signoff)
@@ -94,7 +104,12 @@ def parse(text):
     if top:
         found["top_registers"] = int(top.group(1))
         found["top_mean"] = number(top.group(2))
-    found["references"] = [(clock, pin, number(offset)) for clock, pin, offset in REFERENCE.findall(text)]
+    found["clock_means"] = {clock: {"mean": number(mean), "registers": int(registers), "nearest": number(nearest)}
+                            for clock, mean, registers, nearest in CLOCK_MEAN.findall(text)}
+    found["references"] = [{"clock": clock, "pin": pin, "delays": int(delays), "arrival": number(arrival),
+                            "offset": number(offset)} for clock, pin, delays, arrival, offset in REFERENCE.findall(text)]
+    found["unreferenced"] = {clock: int(count) for clock, count in UNREFERENCED.findall(text)}
+    found["cut"] = {clock: int(count) for clock, count in CUT.findall(text)}
     for name, registers, untraced, insertion, delivered, offset, earliest, latest in PARTITION_CLOCK.findall(text):
         found["partitions"][name] = {
             "registers": int(registers), "untraced": int(untraced), "insertion": number(insertion),
@@ -129,6 +144,7 @@ def judge(args, result):
         problems.append(f"{figures['unconstrained']:.0f} endpoints untimed")
     if result.get("top_mean") is None or not result.get("top_registers"):
         problems.append("no clock arrival at the top's own registers")
+    problems += judge_references(args, result)
     outside = []
     for name in PARTITIONS[args.level]:
         clock = result["partitions"].get(name)
@@ -139,6 +155,33 @@ def judge(args, result):
     if outside:
         problems.append(f"port registers beyond {PORT_REGISTER_WINDOW_PS:.0f} ps of the top's mean: "
                         f"{', '.join(outside)} ps")
+    return problems
+
+
+def judge_references(args, result):
+    problems = []
+    for clock in CLOCKS:
+        if PARTITIONS[args.level] and result["cut"].get(clock) != 0:
+            problems.append(f"{clock} reached {result['cut'].get(clock, 'an unknown number of')} partition registers "
+                            f"while the SDC was read")
+        top = result["clock_means"].get(clock)
+        if not top or top["mean"] is None or top["nearest"] is None:
+            problems.append(f"no mean arrival of the top's own {clock} registers")
+            continue
+        if result["unreferenced"].get(clock) != 0:
+            problems.append(f"{result['unreferenced'].get(clock, 'unknown')} port delays of {clock} without "
+                            f"a reference register")
+        references = [reference for reference in result["references"] if reference["clock"] == clock]
+        if not references:
+            problems.append(f"no port delay counts from a register of {clock}")
+        for reference in references:
+            offset = reference["offset"]
+            own = reference["pin"].split("/")[0] not in PARTITIONS[args.level]
+            if offset is None:
+                problems.append(f"{clock} reference {reference['pin']} has no clock arrival")
+            elif abs(offset) > REFERENCE_LIMIT_PS and not (own and abs(offset) <= top["nearest"] + 0.01):
+                problems.append(f"{clock} port delays count from {reference['pin']}, {offset:+.2f} ps from the mean "
+                                f"of the top's own registers (at most {REFERENCE_LIMIT_PS:.0f} ps)")
     return problems
 
 
@@ -169,15 +212,26 @@ def print_tables(args, results):
     print("Times in ps. 'across' is the worst path through a partition's pins, and the port clock offsets are "
           "the earliest and latest port register of any partition against the mean of the top's own registers.")
 
+    rows = []
+    for result in results:
+        for reference in result.get("references", []):
+            top = result["clock_means"].get(reference["clock"], {})
+            rows.append([result["mode"], result["corner"], reference["clock"], reference["pin"], reference["delays"],
+                         show(reference["arrival"], 2), show(top.get("mean"), 2), show(reference["offset"], 2),
+                         show(top.get("nearest"), 2)])
+    if rows:
+        print()
+        print_table(["mode", "corner", "clock", "reference register", "delays", "arrival", "top's mean", "offset",
+                     "nearest"], rows)
+        print("Port delays count from the reference register. 'top's mean' is the mean arrival of the top's own "
+              "registers of that clock, and 'nearest' the least distance of any of them from it.")
+
     for result in results:
         if result["mode"] != MODES[0] or not result.get("partitions"):
             continue
         print()
         print(f"{result['corner']}: top's own registers {result.get('top_registers')}, mean arrival "
               f"{show(result.get('top_mean'))} ps")
-        for clock, pin, offset in result.get("references", []):
-            print(f"{result['corner']}: the SDC's {clock} reference register {pin} is {offset:+.1f} ps from the mean "
-                  f"of the top's own {clock} registers")
         rows = [[name, clock["registers"], clock["untraced"], show(clock["delivered"]), show(clock["insertion"]),
                  f"{clock['offset']:+.1f}", f"{clock['earliest']:+.1f}", f"{clock['latest']:+.1f}"]
                 for name, clock in sorted(result["partitions"].items()) if clock["registers"]]
@@ -200,6 +254,8 @@ def main():
                         help="the level's sign-off output folder, with layout/final.v and parasitics/CORNER.spef")
     parser.add_argument("--partition-signoff", default=ROOT / "build/signoff/bag_port",
                         help="the partition's sign-off output folder")
+    parser.add_argument("--constraints", default=os.environ.get("FLAT_TIMING_CONSTRAINTS", ROOT / "constraints"),
+                        help="folder with LEVEL.MODE.sdc (default: $FLAT_TIMING_CONSTRAINTS or constraints)")
     parser.add_argument("--build", default=ROOT / "build/checks/flat_timing", help="build folder")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")

@@ -34,10 +34,43 @@ foreach instance $instances {
   read_spef -path $instance $::env(FLAT_PORT_SPEF)
 }
 
+# partitions' clocks cut while the SDC is read
+# The SDC takes its reference registers and reset bounds from the mean clock arrival over every register
+# that a clock reaches. In the top's own sign-off the partitions are black boxes, so their clock pins are
+# cut here until the SDC has been read, and the flat session counts from the same mean.
+set clock_entries {}
+foreach instance $instances {
+  foreach clock {clk_core clk_ring} {
+    foreach pin [get_pins -quiet -of_objects [get_nets $instance/$clock] -filter "direction == input"] {
+      if {[get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]] ne ""} {
+        lappend clock_entries $pin
+      }
+    }
+  }
+}
+if {[llength $instances] && ![llength $clock_entries]} {
+  error "flat timing: no cell takes the partitions' clock pins"
+}
+if {[llength $clock_entries]} {
+  set_disable_timing $clock_entries
+}
+
 # constraints
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+foreach clock {clk_core clk_ring} {
+  set inside 0
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {[lsearch -exact $instances [lindex [split [get_full_name $pin] /] 0]] >= 0} {
+      incr inside
+    }
+  }
+  puts "flat clock cut $clock partition registers $inside"
+}
+if {[llength $clock_entries]} {
+  unset_disable_timing $clock_entries
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -153,17 +186,41 @@ set top_mean [mean $top_arrivals]
 puts [format "flat clock top registers %d mean %.1f" [llength $top_arrivals] $top_mean]
 
 # reference registers of the port delays
-# The SDC measures its mean over every register of the flat design, partitions included, so its
-# reference can sit away from the top's own mean that the sign-off of the top uses. Port paths are
-# then timed off by that much.
+# Every port delay of a clock must count from a register at the mean arrival of the top's own registers
+# of that clock, as in the top's sign-off. A delay without a reference pin counts from the ideal edge.
 set channel [open $reports/constraints.sdc]
-set constraints [read $channel]
+set constraints [string map [list "\\\n" " "] [read $channel]]
 close $channel
+set references {}
+set unreferenced {}
+foreach line [split $constraints \n] {
+  if {![regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} continue
+  if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    dict incr references [list $clock $pin]
+  } else {
+    dict incr unreferenced $clock
+  }
+}
 foreach clock {clk_core clk_ring} {
-  set pattern [format {%s\}\] .*?-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
-  if {[regexp $pattern $constraints -> reference] && [arrival [get_pins $reference]] ne ""} {
-    set offset [expr {[arrival [get_pins $reference]] - [mean [top_arrivals $clock]]}]
-    puts [format "flat clock reference %s %s offset %.1f" $clock $reference $offset]
+  set times [top_arrivals $clock]
+  set clock_mean [mean $times]
+  set nearest [tcl::mathfunc::min {*}[lmap time $times { expr {abs($time - $clock_mean)} }]]
+  puts [format "flat clock mean %s %.2f registers %d nearest %.2f" $clock $clock_mean [llength $times] $nearest]
+  set count 0
+  if {[dict exists $unreferenced $clock]} {
+    set count [dict get $unreferenced $clock]
+  }
+  puts "flat clock unreferenced $clock $count"
+  dict for {key delays} $references {
+    lassign $key name pin
+    if {$name ne $clock} continue
+    set time [arrival [get_pins $pin]]
+    if {$time eq ""} {
+      puts "flat clock reference $clock $pin delays $delays arrival - offset -"
+    } else {
+      puts [format "flat clock reference %s %s delays %d arrival %.2f offset %.2f" \
+        $clock $pin $delays $time [expr {$time - $clock_mean}]]
+    }
   }
 }
 

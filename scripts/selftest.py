@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs each of the project's own checks on a bad input made here, and passes only if every one fails."""
 
+import argparse
 import json
 import pathlib
 import re
@@ -87,7 +88,7 @@ def top_stand_in(name, column_shift=0.0, pin_to_north=None):
         egress = [("data", 512), ("valid", 0), ("sob", 0), ("eob", 0), ("eop", 0), ("mty", 6)]
         west = [("clk_core", 0), ("clk_ring", 0), ("rst_core_n", 0), ("rst_ring_n", 0), ("ts_sync", 0),
                 ("scan_en", 0), ("ring_in_data", 8), ("ring_in_valid", 0), ("ring_out_data", 8),
-                ("ring_out_valid", 0), ("scan_in", 53), ("scan_out", 53)]
+                ("ring_out_valid", 0), ("scan_in", 5), ("scan_out", 5)]
         places = []
         for port in range(8):
             for prefix, fields, y in ((f"ig{port}_", ingress, 0.042), (f"eg{port}_", egress, TOP_DIE[1] - 0.042)):
@@ -96,6 +97,18 @@ def top_stand_in(name, column_shift=0.0, pin_to_north=None):
                 places += [(pin, 20 + 75 * port + 0.1 * index, y, "M5") for index, pin in enumerate(names)]
         names = [field + (f"[{bit}]" if width else "") for field, width in west for bit in range(max(width, 1))]
         places += [(pin, 0.042, 100 + 0.5 * index, "M4") for index, pin in enumerate(names)]
+
+        # partition chains: column 0 on the west edge, the others beside their column
+        for port in range(8):
+            column = port // 2
+            left = 31.32 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
+            chains = [f"scan_{kind}[{5 + 6 * port + chain}]" for chain in range(6) for kind in ("in", "out")]
+            for index, pin in enumerate(chains):
+                if column == 0:
+                    places.append((pin, 0.042, 20 + 160 * (port % 2) + 0.5 * index, "M4"))
+                else:
+                    y = 0.042 if port % 2 == 0 else TOP_DIE[1] - 0.042
+                    places.append((pin, left - 5 + 0.1 * index, y, "M5"))
 
         pins = []
         for pin, x, y, layer in places:
@@ -177,6 +190,99 @@ def ir_over_sum():
     return ["python3", "scripts/ir_sum.py", "--partition", str(partition), "--top", str(top)]
 
 
+def pins_swapped():
+    """A top DEF with every pin where the plan puts it, since continuous integration routes no top. Its table is
+    written and checked clean, then ig3_tlast and ig4_tlast trade places."""
+    folder = WORK / "pins"
+    folder.mkdir(exist_ok=True)
+    die = (664200, 332100)
+    ingress = [("tdata", 512), ("tkeep", 64), ("tuser", 18), ("tvalid", 0), ("tlast", 0), ("tready", 0)]
+    egress = [("data", 512), ("valid", 0), ("sob", 0), ("eob", 0), ("eop", 0), ("mty", 6)]
+    west = [("clk_core", 0), ("clk_ring", 0), ("rst_core_n", 0), ("rst_ring_n", 0), ("ts_sync", 0), ("scan_en", 0),
+            ("ring_in_data", 8), ("ring_in_valid", 0), ("ring_out_data", 8), ("ring_out_valid", 0),
+            ("scan_in", 53), ("scan_out", 53)]
+
+    def names(prefix, fields):
+        return [prefix + field + (f"[{bit}]" if width else "")
+                for field, width in fields for bit in range(max(width, 1))]
+
+    places = {}
+    for port in range(8):
+        for prefix, fields, y in ((f"ig{port}_", ingress, 42), (f"eg{port}_", egress, die[1] - 42)):
+            for index, name in enumerate(names(prefix, fields)):
+                places[name] = (20000 + 75000 * port + 96 * index, y, "M5 ( -12 -42 ) ( 12 42 )")
+    for index, name in enumerate(names("", west)):
+        places[name] = (42, 100000 + 96 * index, "M4 ( -42 -12 ) ( 42 12 )")
+
+    def write(path):
+        pins = [f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n      + PORT\n        + LAYER {shape}\n"
+                f"        + PLACED ( {x} {y} ) N ;" for name, (x, y, shape) in places.items()]
+        path.write_text("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN bag_top ;\n"
+                        f"UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;\n"
+                        f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\nEND DESIGN\n")
+
+    clean = folder / "clean.def"
+    table = folder / "pins_bag_top.rst"
+    write(clean)
+    stand_in = ["--level", "bag_top", "--def", str(clean), "--table", str(table)]
+    for command in (["python3", "scripts/pin_table.py"] + stand_in,
+                    ["python3", "scripts/pin_table.py", "--check"] + stand_in):
+        if subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
+            raise SystemExit(f"selftest: the clean pin stand-in fails, see {' '.join(command)}")
+    path = folder / "swapped.def"
+    places["ig3_tlast"], places["ig4_tlast"] = places["ig4_tlast"], places["ig3_tlast"]
+    write(path)
+    return ["python3", "scripts/pin_table.py", "--check", "--level", "bag_top", "--def", str(path),
+            "--table", str(table)]
+
+
+def remap_macro_renamed():
+    """Netlists of both levels with only the macros and partitions, checked clean before one macro is renamed."""
+    folder = WORK / "remap"
+    folder.mkdir(exist_ok=True)
+    macros = [f"u_buffer.u_bank{bank}_macro{macro}.u_macro" for bank in range(2) for macro in range(8)]
+
+    def write(path, module, cell, instances):
+        lines = [f" {cell} \\{name}  (.clk(clk_core));" for name in instances]
+        path.write_text(f"module {module} (clk_core);\n input clk_core;\n" + "\n".join(lines) + "\nendmodule\n")
+
+    partition, top, table = folder / "bag_port.v", folder / "bag_top.v", folder / "memory_remap_table.rst"
+    write(partition, "bag_port", "fakeregfile_128x64", macros)
+    write(top, "bag_top", "bag_port", [f"u_port{port}" for port in range(8)])
+    netlists = ["--partition-netlist", str(partition), "--top-netlist", str(top)]
+    for command in (["python3", "scripts/memory_remap.py", "--output", str(table)] + netlists,
+                    ["python3", "scripts/memory_remap.py", "--check", "--table", str(table)] + netlists):
+        if subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
+            raise SystemExit(f"selftest: the clean remap stand-in fails, see {' '.join(command)}")
+    write(partition, "bag_port", "fakeregfile_128x64", [name.replace("bank1_macro5.u_macro", "bank1_macro5.u_spare")
+                                                        for name in macros])
+    return ["python3", "scripts/memory_remap.py", "--check", "--table", str(table)] + netlists
+
+
+def flat_reference_in_partition():
+    # the ring port delays count from a ring register inside u_port1, 148 ps ahead of the top's own at SS
+    netlist = ROOT / "build/signoff/bag_port/layout/final.v"
+    found = re.search(r"\\(u_ring_node\.read_value\[\d+\]\$_\w+) ", netlist.read_text()) if netlist.is_file() else None
+    if not found:
+        raise SystemExit(f"selftest: no ring register u_ring_node.read_value in {netlist}")
+    folder = WORK / "flat_constraints"
+    folder.mkdir(exist_ok=True)
+    line = "set ring_outside [at_mean_arrival clk_ring]"
+    reference = f"set ring_outside [list -clock clk_ring -reference_pin [get_pins {{u_port1/{found.group(1)}/CLK}}]]"
+    for mode in ("func", "shift"):
+        text = (ROOT / f"constraints/bag_top.{mode}.sdc").read_text()
+        if line not in text:
+            raise SystemExit(f"selftest: '{line}' not found in constraints/bag_top.{mode}.sdc")
+        (folder / f"bag_top.{mode}.sdc").write_text(text.replace(line, reference))
+
+    # Flat timing also fails on the real outputs while they miss timing, so this case stands only if every
+    # one of the four sessions fails on the reference.
+    log = WORK / "flat_timing.log"
+    check = f"make -s flat_timing FLAT_TIMING_CONSTRAINTS={folder} FLAT_TIMING_BUILD={WORK / 'flat_timing'}"
+    return ["bash", "-c", f"{check} > {log}; cat {log}; "
+            f"test $(grep -c 'clk_ring port delays count from u_port1/' {log}) -lt 4"]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
@@ -186,13 +292,23 @@ CASES = [
     ("top floorplan check, an ingress pin on the north edge", top_pin_on_north),
     ("SLVT check, half the partition's cells renamed to SLVT", slvt_over_limit),
     ("IR sum, 3.1% on VSS over the two levels", ir_over_sum),
+    ("pin table check, two ingress pins of ports 3 and 4 swapped", pins_swapped),
+    ("memory remap check, a partition macro renamed", remap_macro_renamed),
+]
+
+# cases that need the sign-off outputs of both levels, run after the sign-off (--signoff)
+SIGNOFF_CASES = [
+    ("flat timing check, ring port delays counted from a partition register", flat_reference_in_partition),
 ]
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", action="store_true", help="the cases that need the sign-off outputs")
+    arguments = parser.parse_args()
     WORK.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    for name, make in CASES:
+    for name, make in SIGNOFF_CASES if arguments.signoff else CASES:
         command = make()
         log = WORK / (re.sub(r"\W+", "_", name) + ".log")
         with open(log, "w") as stream:

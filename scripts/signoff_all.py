@@ -23,6 +23,9 @@ STEPS = [
     ("slvt_share", ["python3", "scripts/check_slvt.py"]),
     ("ir_drop_sum", ["python3", "scripts/ir_sum.py"]),
     ("withdrawn_macro", ["make", "withdrawn_macro"]),
+    ("pin_tables", ["make", "pins_check"]),
+    ("memory_remap", ["make", "remap_check"]),
+    ("own_checks_fail_after_signoff", ["make", "selftest_signoff"]),
 ]
 
 

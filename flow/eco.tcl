@@ -37,7 +37,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 source [file dirname [info script]]/shift_mode.tcl
 add_shift_mode $::env(ECO_SHIFT_SDC) $corner_libs
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # worst setup and hold slack of each scene
 proc scene_slacks {} {
@@ -82,7 +82,7 @@ if {$misses > 0} {
   set channel [open $build/eco_drc.rpt]
   set route_violations [regexp -all {violation type} [read $channel]]
   close $channel
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 set after [scene_slacks]
 

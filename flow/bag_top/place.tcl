@@ -63,26 +63,23 @@ dict for {name box} $margins {
 
 # crossing wires
 # The northern row's ingress and the southern row's egress cross the other row on M7 and the free M6
-# bands. No buffer can sit over a partition. An ingress crossing is driven by a strong port buffer
-# and stays whole. An egress crossing is driven by the partition's own output cell, which took 660 ps
-# into 200 um of wire (run r09), so it gets one buffer in the spine, which lies on its way.
-set ingress_crossing {}
-set egress_crossing {}
+# bands. No buffer can sit over a partition, so each crossing gets one buffer in the spine, which lies
+# on its way. An egress crossing is driven by the partition's own output cell, which took 660 ps into
+# 200 um of wire (run r09). An ingress crossing driven whole by its port buffer reached the northern
+# partitions with 130 ps of slew, and 88 of their inputs missed setup by up to 26 ps (run r10).
+set crossings {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $partition} continue
   regexp {^u_port([0-7])$} [$inst getName] -> port
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL"} continue
     set pin [[$iterm getMTerm] getName]
-    if {$port % 2 && [string match ig_* $pin]} {
-      lappend ingress_crossing [[$iterm getNet] getName]
-    } elseif {!($port % 2) && [string match eg_* $pin]} {
-      lappend egress_crossing $iterm
+    if {($port % 2 && [string match ig_* $pin]) || (!($port % 2) && [string match eg_* $pin])} {
+      lappend crossings $iterm
+      set_net_routing -layers M6-M7 [get_nets [[$iterm getNet] getName]]
     }
   }
 }
-set_net_routing -layers M6-M7 [get_nets $ingress_crossing]
-set_dont_touch [get_nets $ingress_crossing]
 
 # The scan chains run from the west edge along the spine and up the channels to every partition.
 set scan_nets {}
@@ -96,12 +93,12 @@ set_net_routing -layers M6-M7 [get_nets $scan_nets]
 # global placement
 global_placement -timing_driven -density 0.6
 
-# egress crossing buffers in the spine
+# crossing buffers in the spine
 set dbu [$block getDbUnitsPerMicron]
 set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
 set crossing_nets {}
 set count 0
-foreach iterm $egress_crossing {
+foreach iterm $crossings {
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_L \
@@ -124,7 +121,7 @@ foreach iterm $egress_crossing {
     }
   }
 }
-puts "place: $count egress crossing wires buffered in the spine"
+puts "place: $count crossing wires buffered in the spine"
 set_net_routing -layers M6-M7 [get_nets $crossing_nets]
 set_dont_touch [get_nets $crossing_nets]
 detailed_placement

@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
     if {($port % 2 && [string match ig_* $pin]) || (!($port % 2) && [string match eg_* $pin])} {
       lappend crossings $iterm
       set_net_routing -layers M6-M7 [get_nets [[$iterm getNet] getName]]
+      [$iterm getNet] setDoNotTouch 1
     }
   }
 }
@@ -101,15 +102,21 @@ set count 0
 foreach iterm $crossings {
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
+  $net setDoNotTouch 0
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_L \
     -location [list [expr {$x / double($dbu)}] $spine_y] -buffer_name crossing_$count -net_name crossing_$count]
-  foreach buffer_pin {A Y} {
-    lappend crossing_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/$buffer_pin]]]
-  }
   incr count
 
-  # The spine units' regions keep other cells out, so a buffer inside one joins its group.
+  # Both wires keep their one buffer. Left free until here, the ingress side took two buffers from
+  # the timing-driven placement and four more from repair_design in the south margin, 100 ps in all.
   set inst [$block findInst [get_full_name $buffer]]
+  foreach buffer_pin {A Y} {
+    set crossing_net [[$inst findITerm $buffer_pin] getNet]
+    $crossing_net setDoNotTouch 1
+    lappend crossing_nets [$crossing_net getName]
+  }
+
+  # The spine units' regions keep other cells out, so a buffer inside one joins its group.
   lassign [$inst getLocation] buffer_x buffer_y
   foreach group [$block getGroups] {
     set region [$group getRegion]

@@ -36,8 +36,9 @@ set ring_outside [at_mean_arrival clk_ring]
 # Port budgets count from the partition's mean register arrival. Each is the top's budget plus the top's
 # port buffer and wire to this partition (95 ps) plus the allowed offset between this partition's mean
 # arrival and the top's port registers (30 ps). The minimum keeps 20 ps of top buffer at FF less that offset.
-# This holds while the top feeds clk_core here early by this partition's insertion delay, up to 200 ps at SS.
-set ingress_input 550
+# Ingress inputs give 20 ps more to the top, whose crossing into the northern row missed by up to 50 ps at
+# global route under the derate of its 750 ps clock paths (run r11).
+set ingress_input 570
 set ingress_output 550
 set egress_output 500
 set boundary_min -10

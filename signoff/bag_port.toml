@@ -15,11 +15,12 @@ name = "shift"
 sdc = ["constraints/bag_port.shift.sdc"]
 
 # Port budgets: the top's budgets plus the top's port buffer and wire (95 ps) and the partition's clock
-# offset from the top's mean arrival (30 ps). Derived in the specification, section Port budgets.
+# offset from the top's mean arrival (30 ps), and 20 ps more for the top on ingress inputs. Derived in the
+# specification, section Port budgets.
 [[timing.port]]
 name = "ig_*"
 modes = ["func"]
-input_ns = [-0.010, 0.550]
+input_ns = [-0.010, 0.570]
 output_ns = [-0.010, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

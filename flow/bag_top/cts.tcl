@@ -220,24 +220,15 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 
 # repair against the tree
-# Setup at SS, then hold at FF, with the HB delay cells allowed for hold, since one of them replaces
-# several buffers on the short paths into the partitions.
+# Setup at SS only. Hold waits for global routes: repaired here on placement estimates, the ingress
+# inputs of the southern partitions took HB cells of up to 135 ps at SS for a hold need that global
+# routes, with the partitions' clocks aligned again, put 13 ps lower at FF, and setup missed by 92 ps
+# (run r11).
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-detailed_placement
-estimate_parasitics -placement
-# shift mode
-# Hold is repaired in the shift mode too, where scan_en is free: at the top it reached a ring
-# synchronizer's scan enable 23 ps early (run r09).
-source [file dirname [info script]]/../shift_mode.tcl
-add_shift_mode $::env(BAG_TOP_SHIFT_SDC) $corner_libs
-
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 6 -skip_pin_swap
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set hold_buffers 0
 
 # reports
 set channel [open $report a]

@@ -12,6 +12,7 @@ content = $(shell python3 scripts/stamp.py build/stamps/$(1) $(2))
 include flow/bag_port.mk
 include flow/bag_port_route.mk
 include flow/bag_top.mk
+include flow/handoff.mk
 
 # function: the locked limits, design.json, the bench on the RTL, the mutants and, since RTL freeze, coverage
 .PHONY: function bench
@@ -80,19 +81,6 @@ flat_timing:
 # the own checks that need the sign-off outputs, each on a bad input
 selftest_signoff:
 	python3 scripts/selftest.py --signoff
-
-# hand-off views of both levels for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: $(BAG_TOP_BUILD)/final.gds $(BAG_PORT_BUILD)/final.gds bag_port_views
-	mkdir -p $(HANDOFF)/bag_top $(HANDOFF)/bag_port
-	cp $(BAG_TOP_BUILD)/final.gds $(BAG_TOP_BUILD)/final.v $(BAG_TOP_BUILD)/final.spef $(BAG_TOP_BUILD)/final.def $(HANDOFF)/bag_top/
-	cp $(BAG_PORT_BUILD)/final.gds $(BAG_PORT_BUILD)/final.v $(BAG_PORT_BUILD)/final.spef $(BAG_PORT_BUILD)/bag_port.lef \
-	  $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_tt.lib $(BAG_PORT_BUILD)/bag_port_ff.lib $(HANDOFF)/bag_port/
-	cp constraints/bag_top.func.sdc constraints/bag_top.shift.sdc $(HANDOFF)/bag_top/
-	cp constraints/bag_port.func.sdc constraints/bag_port.shift.sdc $(HANDOFF)/bag_port/
-	cp doc/memory_remap_table.rst $(HANDOFF)/
 
 # the full sign-off of both levels, outside continuous integration
 .PHONY: signoff bumps

@@ -283,6 +283,27 @@ def flat_reference_in_partition():
             f"test $(grep -c 'clk_ring port delays count from u_port1/' {log}) -lt 4"]
 
 
+HANDOFF = ROOT / "build/handoff"
+
+
+def handoff_truncated_liberty():
+    # the top's SS timing view is cut off halfway, the other views stay as made
+    if not (HANDOFF / "SHA256SUMS").is_file():
+        raise SystemExit(f"selftest: no hand-off in {HANDOFF}, run make handoff first")
+    folder = WORK / "handoff"
+    shutil.rmtree(folder, ignore_errors=True)
+    for path in HANDOFF.rglob("*"):
+        relative = path.relative_to(HANDOFF)
+        if path.is_file() and relative.parts[0] != "work":
+            (folder / relative).parent.mkdir(parents=True, exist_ok=True)
+            (folder / relative).symlink_to(path.resolve())
+    liberty = folder / "bag_top/bag_top_ss.lib"
+    text = liberty.read_bytes()
+    liberty.unlink()
+    liberty.write_bytes(text[:len(text) // 2])
+    return ["make", "-s", "handoff_check_on", f"HANDOFF_ON={folder}", f"BUILD_CHECK={WORK / 'handoff_check'}"]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
@@ -296,9 +317,10 @@ CASES = [
     ("memory remap check, a partition macro renamed", remap_macro_renamed),
 ]
 
-# cases that need the sign-off outputs of both levels, run after the sign-off (--signoff)
+# cases that need the sign-off outputs of both levels and the hand-off views, run after them (--signoff)
 SIGNOFF_CASES = [
     ("flat timing check, ring port delays counted from a partition register", flat_reference_in_partition),
+    ("hand-off read-back, the top's SS Liberty cut off halfway", handoff_truncated_liberty),
 ]
 
 

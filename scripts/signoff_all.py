@@ -25,6 +25,8 @@ STEPS = [
     ("withdrawn_macro", ["make", "withdrawn_macro"]),
     ("pin_tables", ["make", "pins_check"]),
     ("memory_remap", ["make", "remap_check"]),
+    ("handoff", ["make", "handoff"]),
+    ("handoff_check", ["make", "handoff_check"]),
     ("own_checks_fail_after_signoff", ["make", "selftest_signoff"]),
 ]
 

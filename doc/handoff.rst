@@ -1,0 +1,171 @@
+Hand-off views
+==============
+
+Chip integration receives both levels of the block, the top ``bag_top`` and the port partition ``bag_port``,
+as layout, abstract, timing views, netlists, parasitics and constraints. ``make handoff`` builds them into
+``build/handoff`` from each level's final database (``final.odb`` with its DEF, GDS and SPEF), and
+``make handoff_check`` reads each of them back with the tool that would use it. The rules are in
+``flow/handoff.mk``.
+
+Contents
+--------
+
+Every file below stands in ``build/handoff/LEVEL/``. ``SHA256SUMS`` lists them all with their checksums, and
+``memory_remap_table.rst`` is the memory remap record.
+
+================================ ============================================================ ===========
+File                             Source                                                       Corner
+================================ ============================================================ ===========
+``LEVEL.gds``                    the flow's ``final.gds``, the routed DEF merged with the     none
+                                 cell layouts (and at the top with the partition's GDS)
+``bag_port.lef``                 the partition's abstract, ``flow/bag_port/views.tcl``        none
+``bag_top.lef``                  ``write_abstract_lef`` in ``flow/bag_top/views.tcl``          none
+``bag_port_CORNER.lib``          ``flow/bag_port/views.tcl``, one session a corner            SS, TT, FF
+``bag_top_CORNER.lib``           ``write_timing_model`` in ``flow/bag_top/views.tcl``, one    SS, TT, FF
+                                 session a corner with the partition's view of that corner
+``bag_top_CORNER_clocks.tsv``    the same session: reference register of each clock and its   SS, TT, FF
+                                 early and late clock arrival
+``LEVEL.v``                      ``flow/handoff/level.tcl``, without fill, decap and taps     none
+``LEVEL.physical.v``             the same session, with every cell of the DEF                 none
+``LEVEL.spef``                   the flow's ``final.spef``                                    one, see below
+``LEVEL.func.sdc``,              ``write_sdc`` after the constraints were read on the routed  SS
+``LEVEL.shift.sdc``              level with its SPEF, ``flow/handoff/level.tcl``
+``source/LEVEL.MODE.sdc``        ``constraints/`` as written                                  any
+================================ ============================================================ ===========
+
+The timing views are written from the functional SDC without its ``set_driving_cell`` lines, since the view
+would count the driver into every arc, and one corner a session, since with several corners loaded the fast
+view gets the slow clock-to-output.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform) hold a single corner, so each level has
+one SPEF, and it serves SS, TT and FF alike. It is written by the final stage of the flow with
+``extract_parasitics`` on those rules. The technology LEF gives the vias no resistance, so this SPEF has none.
+Sign-off extracts its own copy from the same rules with via resistances set, and its three corner files are
+identical.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC under ``source/`` sources ``/opt/signoff/sdc.tcl``, the sign-off command's helper, which takes each port
+budget from the clock arrival at the registers of the routed level. To read them, that file must be installed at
+that path, the level's netlist and SPEF must be loaded before the SDC, and ``::clock_tree_built`` must be set to 1.
+The resolved copies ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` need none of this. They name a reference register
+for every port delay and give the reset bounds as numbers, both taken at SS. A run at TT or FF that must match the
+sign-off budgets exactly reads the source copy instead.
+
+Using the top's timing view
+---------------------------
+
+The view's arcs count from its clock pins, while the top's budgets count from the clock arrival at its own
+reference register (``bag_top_CORNER_clocks.tsv``). A chip-level run that holds the view to the top's budgets
+must move them by that arrival, as ``scripts/handoff_check.tcl`` does: an input is launched at the register's
+late arrival and captured at the pin's early one in setup, and the other way round in hold, and outputs are the
+mirror image. At SS in this run the ``clk_core`` reference arrives at 535.1 ps early and 620.2 ps late, and
+``clk_ring`` at 519.3 and 593.3 ps.
+
+Note that:
+
+- the clock pins must see a sharp edge (no slew), as when the view was written;
+- the view's clock-to-output arcs are nominal, so the chip's own derate applies to them, while its input checks
+  already hold the top's 5%;
+- a view holds no clock path inside the top, so its outputs miss the credit for the part of the tree that they
+  share with the reference register, and read pessimistic by it (16 ps on ``clk_core``, 65 ps on ``clk_ring``);
+- the resets are bounded by ``set_max_delay -ignore_clock_latency``, which the view can't hold. Their arcs are
+  plain setup checks, and the bounds in the SDC must be applied at the chip.
+
+Read-back
+---------
+
+``scripts/handoff_check.py`` runs each session through the layout tool and reads the GDS with KLayout's Python
+module. A view that can't be read, or a figure beyond its bound, fails the check.
+
+==================================== ===============================================================================
+Session                              What is read and checked
+==================================== ===============================================================================
+view, each level and corner          both LEF abstracts and the Liberty views of that corner, every signal pin of an
+                                     abstract against its Liberty pin and back, the view linked in a wrapper with the
+                                     level's ports and timed with its own functional SDC
+netlist, each level                  ``LEVEL.v`` linked with the kit's and the partition's views, ``LEVEL.spef`` and
+                                     ``LEVEL.func.sdc`` read, no physical cell left
+physical, each level                 ``LEVEL.physical.v`` linked with ``LEVEL.shift.sdc``, as many instances as the
+                                     DEF has components
+GDS, each level                      one top cell named after the level, its bounding box equal to the DEF's die,
+                                     every master of the DEF present as a cell
+port timing of the top at SS         the view against the netlist session, and against sign-off
+==================================== ===============================================================================
+
+Results
+~~~~~~~
+
+These figures come from ``make handoff`` and ``make handoff_check`` on the routed top of run r09 (layout at commit
+``a33cee1``) and its sign-off run at ``caf9810`` (``build/signoff/bag_top``, verdict OPEN). The partition's views
+that this sign-off run read were overwritten when the partition was rebuilt, so the partition's hand-off was made
+from the sign-off run's copy of the r08 partition DEF, extracted again with the kit's rules, and its views were
+written again from it. That copy is close to, but not the same as, what sign-off timed.
+
+============ ==================================== ===========================================================
+Level        Read back                            Result
+============ ==================================== ===========================================================
+both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
+``bag_port`` netlist with SPEF and SDC            30,671 instances, setup +24.7 ps, hold +20.9 ps at SS
+``bag_port`` physical netlist                     78,624 instances (47,953 fill, decap and taps), as in the DEF
+``bag_top``  netlist with SPEF and SDC            47,392 instances, setup -76.9 ps, hold +17.0 ps at SS
+``bag_top``  physical netlist                     295,996 instances (248,604 physical), as in the DEF
+``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.36 um as the die, 114 cells
+``bag_top``  GDS                                  top ``bag_top``, 664.2 x 332.1 um as the die, 134 cells
+============ ==================================== ===========================================================
+
+The top's netlist session reads setup -76.9 ps where sign-off reads -10.3 ps, because its worst path runs through
+the rewritten partition view.
+
+Port timing
+~~~~~~~~~~~
+
+Each figure is the worst slack of the group at SS in the functional mode, with the view's slack moved onto the
+reference register as above. The view is compared with the netlist session on the same SPEF and partition view
+(without the shared clock-path credit, which the view can't hold), and with sign-off's port slack in
+``timing/func/SS/sta.tsv``. The bound is 6 ps either way, except that against sign-off an output may be the more
+pessimistic by any amount.
+
+================= ====== ============ ========== ============= ============ ==============
+Ports             Check  Netlist (ps) View (ps)  Largest       Sign-off     Largest
+                                                 difference    (ps)         difference
+================= ====== ============ ========== ============= ============ ==============
+``ig*_tdata``     setup  -14.9        -14.7      -4.1          -6.9         -29.2
+``ig*_tdata``     hold   38.7         40.1       5.1           37.3         24.3
+``ig*_tkeep``     setup  -21.8        -21.4      -1.4          -10.3        22.6
+``ig*_tuser``     setup  1.4          1.9        -3.4          5.3          22.0
+``ig*_tready``    setup  -21.6        -21.7      -0.7          77.3         -99.8
+``eg*_data``      setup  -61.0        -61.1      -0.8          31.0         -104.1
+``eg*_data``      hold   61.2         61.8       0.8           148.9        -104.8
+``ts_sync``       setup  -10.6        -10.2      0.4           -7.5         -2.7
+``ts_sync``       hold   147.2        148.3      1.1           143.8        4.5
+``ring_in_*``     setup  5436.2       5437.6     1.5           5434.8       4.4
+``ring_in_*``     hold   50.8         52.3       1.5           51.1         1.8
+``ring_out_*``    setup  5300.8       5301.2     0.6           5387.9       -86.7
+``scan_in``       setup  63.0         63.5       1.6           56.0         12.3
+``scan_out``      setup  -97.5        -97.5      -0.9          -7.7         -112.3
+================= ====== ============ ========== ============= ============ ==============
+
+Against its own netlist the view holds every port but the resets within 5.1 ps. Against sign-off, the ports that stay inside the
+top (``ts_sync`` and the ring inputs) agree within 4.5 ps. The ports that pass through a partition differ by up to
+29 ps because the partition's view is the rewritten one, and the check fails on that, first of all because the
+sign-off run's recorded input ``build/bag_port/bag_port_ss.lib`` differs from the hand-off's. The outputs are the
+more pessimistic by the shared clock-path credit and, on the partition ports, by the rewritten view. The resets
+are left out, as above. Once both levels are rebuilt and signed off again, ``make handoff_check`` compares them
+without this caveat.
+
+The check fails on a bad input. With ``bag_top_ss.lib`` cut off halfway in a copy of the hand-off, the top's
+view session at SS stops on a syntax error in the Liberty file (``STA-0164``, a string has no end), and the check
+exits with an error. The case is in
+``scripts/selftest.py``.
+
+Not covered
+~~~~~~~~~~~
+
+The partition's timing views are not compared with any netlist or sign-off figure here. Their abstract and
+Liberty pins are matched, and they are read at every corner and linked. The shift mode and the TT and FF views of
+the top are read and linked but not compared. The GDS is not checked for DRC or LVS, which sign-off does.

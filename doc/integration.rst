@@ -1,0 +1,288 @@
+Shangqiu-BAG integration notes
+==============================
+
+Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 664.2 x 332.1 um in ASAP7. It holds eight copies of
+the port partition ``bag_port`` (``u_port0`` to ``u_port7``, each with sixteen ``fakeregfile_128x64`` macros) in
+two rows of four around a central spine, with the schedule, slot timer, counters and ring station in the spine.
+Each port takes one 512-bit AXI4-Stream word per cycle from the packet processor and sends framed bursts to the TX
+PCS at 1.0625 GHz, with no backpressure on egress. The time-sync block marks schedule entry 0 with ``ts_sync``,
+and a controller on the 100 MHz register ring configures the block. What the block does at its pins and
+registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
+specification. This note covers what the chip around it must provide.
+
+Figures below come from the whole sign-off runs of the partition (run r08, ``build/signoff/bag_port``) and of the
+top (run r09, ``build/signoff/bag_top``), both on commit ``caf9810``, unless a row names another run. The top's
+layout is being rebuilt, and the places where its figures will change are marked.
+
+Clocks
+------
+
+============ =========== ============================ ==================================================
+Clock        Period      Relation                     Drives
+============ =========== ============================ ==================================================
+``clk_core`` 941.18 ps   shared with the neighbours   data path, slot timer, both sides of every port
+``clk_ring`` 10 ns       asynchronous to ``clk_core`` ring station, internal ring, ring side of crossings
+============ =========== ============================ ==================================================
+
+In scan shift both clocks run at 100 MHz. The block carries its own clock trees. ``clk_core`` reaches the
+partitions through an H-tree along the spine and the top's registers through a tree that hangs on the H-tree's
+middle, so every port register sits close to the mean arrival of the top's own registers.
+
+Every port budget of the top counts from the mean clock arrival at the top's own registers, not from the clock
+pin. The chip's tree must therefore deliver ``clk_core`` and ``clk_ring`` to the block's pins early by the
+block's insertion delay, so that the registers of the packet processor, the TX PCS, the time-sync block and the
+ring controller see their clock edge at that mean. A neighbour clocked ``d`` ps after the mean takes ``d`` ps
+from every input budget of its interface and gives it to the output budgets, and one clocked early does the
+reverse.
+
+======================= ======== ======== ======== ============================================
+Mean arrival            SS       TT       FF       Source
+======================= ======== ======== ======== ============================================
+``clk_core``, top       623.9 ps 484.5 ps 405.0 ps r09, sign-off clocks check, 4,336 clock pins
+``clk_ring``, top       605.9 ps 453.3 ps 366.2 ps r09, same
+``clk_core``, partition 247.3 ps 180.6 ps 144.6 ps r08, inside one partition from its own pin
+======================= ======== ======== ======== ============================================
+
+The top's insertion at FF is 0.65 of that at SS, so a chip tree with another ratio matches it at one corner only.
+The difference at the other corners comes out of the port budgets in the same way as any other offset. Figures of
+the closing run follow.
+
+The top's registers that meet the ports lie within 33.2 ps of the mean at SS (r09, port skew, against 47 ps).
+The partitions' port registers must lie within 30 ps of the same mean for the partition budgets to hold (see Port
+budgets). The flat timing check on the outputs of r08 and r09 puts them at -25.4 to +41.6 ps, because the
+H-tree's two halves differ by 42 ps, and this is the first item under Limits and open items.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pins, one for each clock domain. Each is
+synchronized inside the block and reaches every part of its domain in the same cycle. When a reset pin is first
+sampled low at the edge that ends cycle ``x`` of its clock, the domain is in reset from cycle ``x+4``, and it
+leaves reset four cycles after the pin is first sampled high.
+
+============== ================================ =====================================================
+Reset          Minimum length                   Effect alone
+============== ================================ =====================================================
+``rst_core_n`` 64 ``clk_core`` cycles (60.2 ns) all core state to reset, timer stopped, every
+                                                ``tready`` low, egress outputs 0 from ``x+5``, ring
+                                                accesses to the core domain answered with status 1
+``rst_ring_n`` 8 ``clk_ring`` cycles (80 ns)    ring state to reset, a request in flight lost without
+                                                a response, core registers kept
+============== ================================ =====================================================
+
+The lengths are derived in the specification, section Resets, and the bench drives both at exactly these
+lengths, alone and together (run ``reset_min``).
+
+The chip must keep three rules:
+
+- At power-up both reset pins must be low together while both clocks run, so that the ring logic is in reset
+  before the core logic leaves it. They may then be released in either order. Until its first reset the ring
+  side's request to the core domain is unknown, and a running core domain could take it as an access.
+- An ingress source is reset with the block. ``tready`` can stay high for up to four cycles after
+  ``rst_core_n`` falls, and beats accepted then are lost with the reset. When ``rst_core_n`` is asserted, the
+  source abandons the packet it is sending, and its first beat after the reset is the first beat of a packet.
+  The same holds for a source that sees ``tready`` fall for the reset in the middle of a packet.
+- Once both domains have been reset, either reset may be applied alone at any time. The other domain carries on.
+
+Port budgets
+------------
+
+The top's budgets are the specification's targets. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and every minimum
+delay is 0.
+
+========================== ========= ============= ============== ========== =================================
+Interface                  Mode      Input (max)   Output (max)   Load       Neighbour
+========================== ========= ============= ============== ========== =================================
+Ingress ``ig<p>_*``        func      425 ps        425 ps         5 fF       packet processor
+                                                   (``tready``)
+Egress ``eg<p>_*``         func                    375 ps         5 fF       TX PCS
+``ts_sync``                func      470 ps                       5 fF       time-sync block
+Ring ``ring_*``            both      4 ns          4 ns           10 fF      ring controller
+Scan, ``scan_en``, resets  func      282 ps        282 ps         10 fF      test controller
+                                     (30%)         (30%)
+Every other port           shift     3 ns (30%)    3 ns (30%)     10 fF
+========================== ========= ============= ============== ========== =================================
+
+Each ingress input ends on a register within 20 um of its partition pin, and each egress output starts at one. The
+top adds a port buffer and an unbuffered crossing of up to 160 um of M7, about 95 ps, and allows the partition's
+port registers 30 ps of offset from its mean. The partition budgets are the top's plus these 125 ps, derived in
+the specification, section Port budgets:
+
+========================== ===================== ================== =============================================
+Partition ports            Input (max)           Output (max)       Reason
+========================== ===================== ================== =============================================
+``ig_*``                   550 ps                550 ps             425 + 95 + 30
+``eg_*``                                         500 ps             375 + 95 + 30
+slot, reset, events        282.4 ps                                 driven by the top's own column registers
+ring                       4 ns                  4 ns               as at the top
+scan, core chains          600 ps                600 ps             282 + about 290 of wire along the spine + 30
+========================== ===================== ================== =============================================
+
+The minimum of the partition's ingress, egress, slot, reset and event ports is -10 ps (20 ps of port buffer at FF
+less the 30 ps of offset). The rows come from the partition's sign-off configuration, and the top's from its
+locked limits.
+
+``ts_sync`` is timed on ``clk_core`` like the data ports, so the time-sync block must run on the same clock.
+Every cycle in which it is high counts as a pulse, and slot cycle 0 of schedule entry 0 falls two cycles after
+the pulse. Egress has no backpressure, so the TX PCS must take a word in every cycle in which ``eg<p>_valid`` is
+high.
+
+Pins
+----
+
+Ingress pins are on the south edge and egress pins on the north edge, each port's group in port order from
+west to east and each bus in bit order. Column ``c`` of the block holds port ``2c`` in the south row and port
+``2c+1`` in the north row. Clocks, resets, ``ts_sync`` and the ring face the west end of the spine on the west
+edge. Pins on the north and south edges are on M5, and pins on the west edge on M4. The top's own scan chains
+and ``scan_en`` sit on the west edge too. The pins of the partitions' chains sit beside their column, on the
+south or north edge for columns 1 to 3 and on the west edge for column 0, as the specification gives in section
+Scan and clock gating. They moved there in the layout now being rebuilt. The position, layer and order of every
+pin are listed in the generated tables "Pins of ``bag_top``" and "Pins of ``bag_port``", which the build writes
+from each level's layout.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, with no power domains. Above the cell rails its grid runs on M7 to
+M9, and its supply pins are the M9 straps (1.6 um wide, 40 um pitch for each rail). Each rail is fed from a bump
+array of 40 um pitch, one bump over each of its M9 straps every 40 um, with the two rails' arrays offset by 20 um
+in both directions. The sign-off IR analysis takes its sources at these bumps, which the build lists from the
+top's power grid (``make bumps``).
+
+====== ======= ====================== =========================
+Rail   Bumps   Columns x rows         First bump (um)
+====== ======= ====================== =========================
+VDD    128     16 x 8                 (31.08, 11.071)
+VSS    136     17 x 8                 (11.08, 31.071)
+====== ======= ====================== =========================
+
+The 3% static drop of each rail is shared as 0.5% inside a partition and 2.5% at the top, because the two
+levels' drops add. Percentages are of the 0.7 V supply.
+
+========================= ============== ============== ========== ==========================================
+Drop                      VDD            VSS            Share      Run
+========================= ============== ============== ========== ==========================================
+Partition                 0.43% (3.0 mV) 0.40% (2.8 mV) 0.5%       r08, sign-off ir check
+Top, its own cells        0.55% (3.9 mV) 0.57% (4.0 mV) 2.5%       r09, sign-off ir check
+Both levels               0.98%          0.97%          3%         r08 and r09, IR sum check
+========================= ============== ============== ========== ==========================================
+
+Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
+
+========================= ============ ============================================
+Part                      Power        Run
+========================= ============ ============================================
+One partition             99.4 mW      r08, of which 93.5 mW in the 16 macros
+Top's own cells           7.7 mW       r09
+Block                     803 mW       eight partitions and the top
+========================= ============ ============================================
+
+The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
+power, the activity comes from a simulation without cell delays, and the top's IR run leaves out the partitions'
+current (see Limits and open items). Figures of the closing run follow.
+
+Routing over the block
+----------------------
+
+The block's signals use M1 to M7 and its supply grid M7 to M9, so chip wiring must go around it. Inside the
+block each partition routes on M1 to M6 and leaves a third of its M6 tracks to the top (a band of
+1.8 um in every 5.4 um of height, from 2.7 um to 4.5 um of each step), where the top's crossing wires run on M6
+and M7. The partition also keeps its own M6 off a 0.6 um strip along its south and north edges and its M5 off
+one along its west edge, where the top reaches its pins. These matter only when the partition is placed again in
+another top.
+
+Scan
+----
+
+Every flop is on one of 53 chains, and each chain stays in one clock domain. Chain ``k`` of port ``p`` runs from
+``scan_in[5+6p+k]`` to ``scan_out[5+6p+k]``, and chains 0 to 4 are the top's. The ASAP7 scan flop has an inverted
+output, so some chains invert. Lengths and inversions are those of the scan shift check on the outputs of r08
+and r09 (``make scan_shift_block``, 61,176 flops, every chain passing):
+
+==================== ====== ================================= ===================== ==========
+Chains               Domain Length (flops)                    Inverting             Owner
+==================== ====== ================================= ===================== ==========
+0 to 3               core   1,054, 1,053, 1,053, 1,055        1, 2 and 3            top
+4                    ring   105                               yes                   top
+``5+6p`` to ``9+6p`` core   1,395, 1,396, 1,397, 1,396, 1,396 ``5+6p`` and ``7+6p`` port ``p``
+``10+6p``            ring   127                               yes                   port ``p``
+==================== ====== ================================= ===================== ==========
+
+A full load takes 1,397 shift cycles, 14.0 us at 100 MHz. Figures of the closing run follow. ``scan_en`` is the
+shift enable of every scan flop and the test enable of every clock gate. In the functional mode it must be held at
+0, and the functional constraints set it so. In the shift mode it is free and timed as an input against both
+clocks, with 3 ns (30% of the shift period).
+
+Registers and the ring
+----------------------
+
+The block is one station on the chip's register ring. Frames are eight bytes on eight consecutive ``clk_ring``
+cycles. A request with a hop count of 0 is executed by the block, and any other frame is passed on with the hop
+count lowered by one, two cycles after it arrived. The station reaches nine units over its internal ring: the
+eight partitions (units 0 to 7) and the top (unit 8). The addresses and fields are in the interface document,
+section Registers, and the frame format in its section Ring. For example, a write of 16 to ``guard_cycles``
+(while the timer is stopped) in a block that is the first station after the controller is the request
+``00 88 03 00 10 00 00 00``, and in a block two stations further on it starts with a hop count of 2 (``02``).
+
+The controller must keep at most one request in flight and send the next only after the response. An access
+takes at most 64 ring cycles from the request's last byte to the response's first. The longest seen by the
+bench is 44 ring cycles (r12 runs).
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels from their final databases into ``build/handoff``:
+
+============================== =========================================================================
+View                           Contents
+============================== =========================================================================
+GDS                            merged layout of ``bag_top``, and of ``bag_port`` alone
+LEF                            abstracts of both levels
+Liberty                        timing views of both levels at SS, TT and FF, one session per corner
+Netlists                       final netlists of both levels, with and without physical cells (fill,
+                               taps, decap)
+SPEF                           parasitics of both levels from the kit's one set of extraction rules
+SDC                            both levels in the functional and shift modes, as written and as resolved
+                               in a timing session of the routed level
+Memory remap table             the old macros' bits against the new macros' instances
+============================== =========================================================================
+
+Each ``fakeregfile_128x64`` in the GDS is an empty cell of that name, to be filled with the memory's layout
+when the chip is streamed out.
+
+The kit gives one set of extraction rules, which serves the slow and the fast corner alike, so a level's SPEF is
+the same at every corner. The SDC files as written source the sign-off command's SDC helper for the mean clock
+arrival that the budgets count from, and the resolved copies need nothing else. The hand-off record says how each
+file is made and how it was read back.
+
+Limits and open items
+---------------------
+
+The design is not signed off. The misses that the sign-off command reports stand in the pending list with their
+figures, and the other items below are limits of the kit, the macro model or the flow.
+
+- Flat timing across the levels fails. The H-tree's halves differ by 42 ps, so the port registers of columns 0
+  and 1 land up to 41.6 ps after the top's mean and those of columns 2 and 3 up to 25.4 ps before it, against
+  30 ps. Functional setup misses by 67.5 ps at SS. The hold misses (-90.3 ps at SS) come from the flat
+  session's choice of a partition register as the ring clock's reference. Figures of the closing run follow.
+- The top misses setup by 10.3 ps on 8 ingress inputs of column 1 behind hold cells, and by 7.7 ps on
+  ``scan_out[51]`` in the functional mode, and shift-mode hold by 22.8 ps on one scan enable (r09). Figures of
+  the closing run follow.
+- The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
+  shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
+  put the memory's real layout into that cell. At r08 and r09 the GDS still drew the abstract, and DRC rule
+  M4.S.2 failed inside every macro (218 markers in the partition's sampled windows, 1,538 at the top) on the
+  abstract's own pin-to-supply spacing. With the empty cell the partition of r08 passes drc and lvs. The top's
+  row and its levels check stay open until its closing run. Figures of the closing run follow.
+- The macro has a typical-only Liberty view (218 ps access, 50 ps setup and hold), derated by 10% in sign-off.
+  Every timing, power and IR figure that touches a macro is an estimate.
+- The top's IR drop counts only its own cells, since the partitions' current is added only once the partition's
+  own run passes. The drops of both levels are summed by the IR sum check instead.
+- The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal to the cells' pins and the macros
+  were not checked inside, and no antenna check was run. DRC ran on sampled windows (37 of 182 in the
+  partition, 456 of 2,278 at the top).
+- The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
+  (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
+- The block has about 292,000 placed cells against the planned 208,000, and the top 47,384 against 16,000, with
+  9,080 port buffers, 2,088 egress crossing buffers, about 3,200 hold cells and the clock trees (r09).
+- ``make signoff`` has not been run from a clean checkout in one piece. Its steps were run one by one.

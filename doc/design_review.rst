@@ -29,7 +29,7 @@ R8    serious  Mid-slot ``ts_sync`` collides two frames on the      Realignment 
                egress
 R9    serious  Four core chains cannot hold 6,100 to 7,000 flops    Five core and one ring chain per partition       floorplan check, scan shift
                                                                                                                      check
-R10   serious  IR split of 1% and 2% fails                          0.5% partition, 2.5% top, bump array             sign-off ir check, not run yet
+R10   serious  IR split of 1% and 2% fails                          0.5% partition, 2.5% top, bump array             sign-off ir, runs r10 and r11
 R11   minor    ``tkeep`` against ``length`` breaks the CRC          Mismatch is a length error, bytes zeroed         bench ``errors``
                definition
 R12   minor    Out-of-range schedule destination reads another      Rejected by the ring, idle in the framer         bench ``registers``
@@ -56,5 +56,42 @@ S3    serious  Core reset during a ring read returns cleared data   Ring side wa
 S4    serious  After a core reset in mid-packet, the rest of the    Reset contract: the source is reset with the     bench ``reset_core``
                packet is read as a new packet                       block and starts with a first beat
 S5    serious  Port budgets omit the clock insertion delay          Budgets count from the mean arrival at the port  partition port budgets; flat
-                                                                    registers; insertion limit derived               timing not run yet
+                                                                    registers; insertion limit derived               timing (F7)
+===== ======== ==================================================== ================================================ ================================
+
+Review of the first full pass
+-----------------------------
+
+The routed levels of runs r08 and r09 were read against the requirements once both had been through a whole
+sign-off run. Each case below names the figure that showed it, and its fix names the run that covers it.
+
+===== ======== ==================================================== ================================================ ================================
+ID    Severity Failing case                                         Fix                                              Covered by
+===== ======== ==================================================== ================================================ ================================
+F1    serious  drc fails M4.S.2 inside every SRAM macro: the GDS    The macro is streamed as a cell with no shapes,  drc and lvs of both levels,
+               drew the macro from its abstract, whose 24 nm pins   which sign-off takes as a black box from its     runs r10 and r11
+               stand 24 nm from its own supply bars                 abstract's pins
+F2    serious  IR figures count the macro's Liberty power, which    The analysis counts 93.5 mW for a partition's    partition power and ir, r10;
+               no document compared with the specification's        sixteen macros against the specification's 56    top ir with the partitions'
+               3.5 mW per macro                                     mW, so it is the more pessimistic; stated in     current, r11
+                                                                    the specification, section Power and IR drop
+F3    serious  The H-tree's halves differed by 42 ps, so port       The top's register tree hangs on the H-tree's    top clock tree report, r10 and
+               registers of columns 0 and 1 landed up to 41.6 ps    middle through a buffer of its own; the eight    r11; flat timing
+               after the top's mean                                 pins now lie within 2 ps
+F4    serious  ``scan_out[51]`` missed its functional budget by     Each column's partition scan pins sit beside     top floorplan check; top
+               7.7 ps, 500 um from its partition                    the column (south and north edges, column 0      sign-off slack, r11
+                                                                    west); pin plan in the specification
+F5    serious  Shift-mode hold missed by 22.8 ps on a scan enable,  Clock tree, routing and ECO stages of both       sign-off hold in the shift
+               since the flow repaired hold in the functional mode  levels time the shift mode as scenes of their    mode at both levels, r10 and
+               only                                                 own                                              r11
+F6    serious  Flat timing took a partition register as the         The partitions' clock inputs are disabled while  flat timing, its bad-input
+               reference of ``clk_ring`` and reported false hold    the constraints are read, and a reference off    case, and the closing run
+               misses of 90 ps                                      the top's mean fails the check
+F7    minor    The partition's clock insertion (237 to 274 ps at    The insertion enters no budget; its cost, the    flat timing at SS and FF in
+               SS) exceeded the 200 ps that the budgets assumed     depth of the top's tree under 5% derate, is      both modes
+                                                                    derived in the specification, section Port
+                                                                    budgets
+F8    serious  The northern partitions' ingress inputs missed       Every crossing wire gets one buffer in the       top sign-off slack, r11
+               setup by up to 26 ps: each 190 um crossing was       spine and is held whole through placement
+               driven whole from the south edge with 130 ps of slew
 ===== ======== ==================================================== ================================================ ================================

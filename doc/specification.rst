@@ -141,16 +141,17 @@ pair of rails, four rows from the next, and bank 1's buffer sits just north of t
 face bank 1 across a gap without rows, so its buffer sits in a channel 16 rows below them.
 
 At the top, the partitions' ``clk_core`` pins are fed by an H-tree built by hand along the spine. A chain of
-six repeaters brings the clock port's net to the middle of the spine. From there one arm runs to each half,
+three repeaters brings the clock port's net to the middle of the spine. From there one arm runs to each half,
 the buffer midway between two columns drives one buffer on the spine in the channel west of each column, and
 that buffer drives the column's two pins, 83 um north and south, through a repeater each. Every pin sees the
-same cells and lengths, and wires are cut into pieces of about 40 um, so that the branch is mostly cell delay
-and keeps its ratio to the register tree from SS to FF. The top's register tree, built by the tree builder,
-hangs on the H-tree's middle, so that both share the feed from the port and its derates cancel on paths
-between the two. The arms or the register tree's root are then delayed one buffer at a time until a
-partition's port registers (its pin plus the insertion that its view states, about 264 ps at SS) land up to
-20 ps before the mean arrival of the top's registers at SS. The alignment is done on placement estimates
-after the tree is built and again on global routes.
+same cells and lengths, and wires are cut into pieces of up to 85 um. The top's register tree, built by the
+tree builder, hangs on the H-tree's middle through a buffer of its own, so that both share the feed from the
+port and its derates cancel on paths between the two. Without that buffer the register tree's root wire ran
+230 um back west along the west arm and loaded it alone, and columns 0 and 1 saw the clock 38 ps after
+columns 2 and 3 (run r09); with it the eight pins lie within 2 ps of each other (run r10). The arms or the
+register tree's root are then delayed one buffer at a time until a partition's port registers (its pin plus
+the insertion that its view states) land within 12 ps of the mean arrival of the top's registers at SS.
+The alignment is done on placement estimates after the tree is built and again on global routes.
 
 Resets
 ------
@@ -203,17 +204,22 @@ ring chains. Flops are replaced by their scan twins (``SDFHx*``, which have an i
 invert) and stitched by location after the first placement.
 
 The scan pins are timed against ``clk_core`` in the functional mode too (30% of the period at the top's pins),
-and the top's pins all sit on its west edge, up to 500 um from column 3. Every chain therefore begins and ends
-by its scan pins. The core flops of a level are cut into bands by height, one chain each, and a chain runs
-east through the lower half of its band and back west through the upper half, in upright strips 5.4 um wide.
-The partition's core scan ports get a budget of 600 ps (the top's 282 ps, about 290 ps of buffered wire along
-the spine and the 30 ps clock offset), so that the partition keeps its chain ends by its pins. At the top's
-west edge the scan pins of each column sit in 10 um bands north and south of the clock, reset, slot and ring
-pins, the farthest column's nearest the spine, where the wires to the partitions run.
+so every chain begins and ends by its scan pins. The core flops of a level are cut into bands by height, one
+chain each, and a chain runs east through the lower half of its band and back west through the upper half, in
+upright strips 5.4 um wide. A partition's scan pins sit together at the middle of its west edge. At the top,
+the pins of the partitions' chains sit beside their column: for columns 1 to 3 on the south edge (south
+partition) and the north edge (north partition), in a 10 um band that starts over the channel west of the
+column, where the port groups leave room, and for column 0 on the west edge, level with its partitions' scan
+pins. The top's own chains and ``scan_en`` sit on the west edge, south of the clock, reset, slot and ring pins.
+With every scan pin on the west edge, the wires from column 3 ran 500 um and ``scan_out[51]`` missed its
+budget by 7.7 ps (run r09). The partition's core scan ports keep a budget of 600 ps (the top's 282 ps, up to
+290 ps of buffered wire and the 30 ps clock offset), which now leaves the top about 200 ps to spare.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``bag_clock_gate``, with the test enable on ``scan_en``. In the
 functional mode the constraints hold ``scan_en`` at 0. In the shift mode it is left free and timed as an input,
-because a gate whose test enable is held at 1 passes no edge in the timer.
+because a gate whose test enable is held at 1 passes no edge in the timer. The clock tree, routing and ECO stages of
+both levels time the shift mode as scenes of their own beside the functional ones, so that hold on
+``scan_en`` and along the chains is repaired in both modes.
 
 Register map
 ------------
@@ -280,6 +286,19 @@ Partitions route on M1 to M6. A third of the M6 tracks over a partition (bands o
 free for the top's crossing wires, which run on M6 and M7. The partition also keeps its own M6 off 0.6 um along
 its south and north edges and its M5 off 0.6 um along its west edge, where the top reaches its pins.
 
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a
+partition and 2.5% at the top. The top takes its supply from a bump array of 40 um pitch for each rail, with
+a source on the M9 straps under each bump. A partition takes its supply from the top's M6 straps over its pins.
+
+The macro power is the specification's 3.5 mW per macro at one access per cycle, or 56 mW for a partition's
+sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
+it is accessed, and the power analysis counts 93.5 mW for the sixteen at the workload's activity (run r10).
+The analysis is therefore the more pessimistic one, and no macro power is set in its place. The partition
+draws 99.4 mW in all and drops 0.43% (run r10).
+
 Timing budget
 -------------
 
@@ -292,14 +311,19 @@ Port budgets
 
 Port delays count from the mean clock arrival at the top's own registers. The top delivers each partition's
 clock pin early by the partition's insertion delay, so that the partition's port registers land within 30 ps
-of that mean. We assume at most 200 ps of insertion inside a partition at SS. The top's port buffer and the
-unbuffered crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus
-95 ps of wire and 30 ps of clock offset:
+of that mean. The insertion itself enters no budget, since both levels count from their registers' mean
+arrival. It is 275 ps at SS and 160 ps at FF (run r10, against the 200 ps first assumed), and it sets how
+deep the top's register tree must be to wait for the partitions: about 740 ps at SS. With 5% of derate on
+each side and no common-path credit for a port delay, that depth costs a port path about 75 ps of setup at SS
+and 45 ps of hold at FF, which the top's own budgets must hold. The top's port buffer and the unbuffered
+crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus 95 ps of
+wire and 30 ps of clock offset. Ingress inputs give the top 20 ps more, since its crossings into the northern
+row, buffered once in the spine, still missed by up to 50 ps at global route under that derate (run r11):
 
 =============================== ================== ================== ========================================
 Partition ports                 Input delay (max)  Output delay (max)  Minimum
 =============================== ================== ================== ========================================
-``ig_*``                        550 ps             550 ps (tready)    -10 ps (20 ps of buffer at FF less 30)
+``ig_*``                        570 ps             550 ps (tready)    -10 ps (20 ps of buffer at FF less 30)
 ``eg_*``                                           500 ps             -10 ps
 slot, reset, events             282 ps                                -10 ps
 ring                            4 ns               4 ns               0

@@ -10,7 +10,7 @@ bag_port_gds: $(BAG_PORT_BUILD)/final.gds
 
 # layout stages, run by the pattern rule of the placement stages
 # LAYOUT_HOOKS names the folder of the layout tool's own steps, if it has any.
-BAG_PORT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/bag_port_*.tcl)
+BAG_PORT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/bag_port_repair.tcl $(LAYOUT_HOOKS)/bag_port_routed.tcl)
 $(BAG_PORT_BUILD)/6_cts.odb $(BAG_PORT_BUILD)/7_route.odb: export BAG_PORT_HOOKS := $(LAYOUT_HOOKS)
 
 $(BAG_PORT_BUILD)/6_cts.odb: $(BAG_PORT_BUILD)/5_place.odb $(call content,bag_port_6_cts,flow/bag_port/cts.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(BAG_PORT_HOOK_FILES))
@@ -19,7 +19,7 @@ $(BAG_PORT_BUILD)/7_route.odb: $(BAG_PORT_BUILD)/6_cts.odb $(call content,bag_po
 # ECO round on extracted wires, in both modes
 $(BAG_PORT_BUILD)/8_eco.odb: $(BAG_PORT_BUILD)/7_route.odb \
     $(call content,bag_port_8_eco,flow/eco.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_port_eco.tcl))
-	ECO_BUILD=$(BAG_PORT_BUILD) ECO_LEVEL=bag_port ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_PORT_SDC) \
+	ECO_BUILD=$(BAG_PORT_BUILD) ECO_LEVEL=bag_port ECO_SETUP_MARGIN=3 ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_PORT_SDC) \
 	  ECO_SHIFT_SDC=$(BAG_PORT_SHIFT_SDC) ECO_VIEWS= ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) flow/eco.tcl > $(BAG_PORT_BUILD)/8_eco.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/8_eco.log; exit 1)
 	cat $(BAG_PORT_BUILD)/eco_report.txt

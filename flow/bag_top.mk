@@ -38,7 +38,7 @@ $(BAG_TOP_BUILD)/%.odb: export BAG_PORT_LIB := $(BAG_PORT_LIB)
 $(BAG_TOP_BUILD)/%.odb: export BAG_PORT_VIEWS := $(BAG_PORT_BUILD)
 $(BAG_TOP_BUILD)/%.odb: export BAG_TOP_HOOKS := $(LAYOUT_HOOKS)
 
-BAG_TOP_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/bag_top_*.tcl)
+BAG_TOP_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS)/bag_top_routed.tcl)
 BAG_PORT_VIEW_FILES := $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_ff.lib
 
 $(BAG_TOP_BUILD)/1_floorplan.odb: $(BAG_TOP_BUILD)/synth.v $(BAG_PORT_LEF) $(BAG_PORT_LIB) $(call content,bag_top_1_floorplan,flow/bag_top/floorplan.tcl $(BAG_PORT_LEF) $(BAG_PORT_LIB))
@@ -55,7 +55,7 @@ $(BAG_TOP_BUILD)/%.odb:
 # ECO round on extracted wires, in both modes
 $(BAG_TOP_BUILD)/8_eco.odb: $(BAG_TOP_BUILD)/7_route.odb \
     $(call content,bag_top_8_eco,flow/eco.tcl flow/shift_mode.tcl $(BAG_TOP_SDC) $(BAG_TOP_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_top_eco.tcl))
-	ECO_BUILD=$(BAG_TOP_BUILD) ECO_LEVEL=bag_top ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_TOP_SDC) \
+	ECO_BUILD=$(BAG_TOP_BUILD) ECO_LEVEL=bag_top ECO_SETUP_MARGIN=15 ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_TOP_SDC) \
 	  ECO_SHIFT_SDC=$(BAG_TOP_SHIFT_SDC) ECO_VIEWS=$(BAG_PORT_BUILD) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) flow/eco.tcl > $(BAG_TOP_BUILD)/8_eco.log 2>&1 || (tail -20 $(BAG_TOP_BUILD)/8_eco.log; exit 1)
 	cat $(BAG_TOP_BUILD)/eco_report.txt

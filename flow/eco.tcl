@@ -60,17 +60,22 @@ proc scene_slacks {} {
   return $slacks
 }
 
+# The round aims at a setup margin of its own for each level. At the top, sign-off's extraction reads the
+# long crossing wires slower than the layout tool's: the ingress stood at +2.1 ps here and at -12.1 ps in
+# sign-off (run r15).
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin 4
 set before [scene_slacks]
 set misses 0
 dict for {scene checks} $before {
   dict for {check slack} $checks {
-    if {$slack < 0} { incr misses }
+    if {$slack < ($check eq "max" ? $setup_margin : 0)} { incr misses }
   }
 }
 set instances [llength [[ord::get_db_block] getInsts]]
 
 # repair round
-# Only where a scene misses. The layout tool's own routed repair, where it has one, stands in its
+# Only where a scene misses, or setup lies under the margin. The layout tool's own routed repair, where it has one, stands in its
 # hook; it routes each change again and takes it back if timing gets worse.
 set route_violations 0
 if {$misses > 0} {
@@ -87,7 +92,7 @@ if {$misses > 0} {
 set after [scene_slacks]
 
 set channel [open $build/eco_report.txt w]
-puts $channel "ECO on the routed $level, extracted wires, worst slack in ps"
+puts $channel "ECO on the routed $level, extracted wires, worst slack in ps, setup margin $setup_margin ps"
 puts $channel [format "%-10s %-6s %8s %8s" scene check before after]
 dict for {scene checks} $before {
   dict for {check slack} $checks {

@@ -38,8 +38,10 @@ proc clock_offset {corner partitions} {
 }
 
 # The branch's arms or the top's register tree are delayed, one buffer at a time, until the partitions'
-# port registers land within 12 ps of the mean of the top's registers at SS. A window of 25 ps below the
-# mean left them 23 ps early on global routes, which the ingress inputs paid in setup (run r11). Each buffer goes right
+# port registers land, on average, 20 to 3 ps before the mean of the top's registers at SS. The northern
+# row stands about 23 ps after the southern, so the southern lands 31 to 9 ps early, which the short
+# ingress wires into it need for hold at FF: centred on the mean, they took HB cells that cost setup
+# 1.7 times over at SS, up to 69 ps (run r14). Each buffer goes right
 # beside the cell whose input it takes over, so that it adds cell delay alone, about 23 ps at SS.
 # Returns the number of buffers added.
 proc insert_clock_delay {load name} {
@@ -54,8 +56,8 @@ proc align_partition_clocks {partitions top_root prefix estimate} {
   set delays 0
   for {set round 0} {$round < 16} {incr round} {
     set offset [clock_offset ss $partitions]
-    if {$offset > -12.0 && $offset <= 11.0} break
-    if {$offset <= -12.0} {
+    if {$offset > -20.0 && $offset <= 3.0} break
+    if {$offset <= -20.0} {
       foreach arm {0 1} {
         insert_clock_delay [get_pins partition_clock_arm${arm}1/A] ${prefix}_arm${arm}_$round
       }

@@ -203,6 +203,17 @@ set channel [open $report w]
 puts $channel "clock tree"
 close $channel
 
+# northern row later
+# The northern partitions' ingress crosses the southern row and is short of setup time at SS, while the
+# southern partitions' ingress is short of hold time at FF, where the HB cells that mend it cost setup
+# 1.7 times over at SS (run r12). One delay buffer ahead of each northern pin repeater puts the northern
+# row about 23 ps after the southern at SS, and the alignment below centres the two on the top's mean.
+for {set column 0} {$column < 4} {incr column} {
+  insert_clock_delay [get_pins partition_clock_north$column/A] partition_clock_late$column
+}
+detailed_placement
+estimate_parasitics -placement
+
 set delays [align_partition_clocks $partitions $top_root clock_delay placement]
 
 # The port delays refer to a register near the mean arrival, which the delays above may have moved.

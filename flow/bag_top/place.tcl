@@ -63,22 +63,27 @@ dict for {name box} $margins {
 
 # crossing wires
 # The northern row's ingress and the southern row's egress cross the other row on M7 and the free M6
-# bands. No buffer can sit over a partition, so each crossing gets one buffer in the spine, which lies
-# on its way. An egress crossing is driven by the partition's own output cell, which took 660 ps into
-# 200 um of wire (run r09). An ingress crossing driven whole by its port buffer reached the northern
-# partitions with 130 ps of slew, and 88 of their inputs missed setup by up to 26 ps (run r10).
-set crossings {}
+# bands. No buffer can sit over a partition. An egress crossing is driven by the partition's own output
+# cell, which took 660 ps into 200 um of wire (run r09), so it gets one buffer in the spine, which lies on
+# its way, and so does the northern partitions' ig_tready, which crosses back to the south edge. An
+# ingress input crossing is driven by a strong port buffer and stays whole: with a buffer in the
+# spine as well, the wire from the south margin to it took 106 ps at SS in sign-off, and the northern
+# ingress missed by 43 ps (run r13). Both are held whole through global placement, since the timing-
+# driven placement and repair_design otherwise buffer them in the margins.
+set output_crossing {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $partition} continue
   regexp {^u_port([0-7])$} [$inst getName] -> port
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL"} continue
     set pin [[$iterm getMTerm] getName]
-    if {($port % 2 && [string match ig_* $pin]) || (!($port % 2) && [string match eg_* $pin])} {
-      lappend crossings $iterm
-      set_net_routing -layers M6-M7 [get_nets [[$iterm getNet] getName]]
-      [$iterm getNet] setDoNotTouch 1
+    if {(!($port % 2) && [string match eg_* $pin]) || ($port % 2 && $pin eq "ig_tready")} {
+      lappend output_crossing $iterm
+    } elseif {!($port % 2 && [string match ig_* $pin])} {
+      continue
     }
+    set_net_routing -layers M6-M7 [get_nets [[$iterm getNet] getName]]
+    [$iterm getNet] setDoNotTouch 1
   }
 }
 
@@ -94,12 +99,12 @@ set_net_routing -layers M6-M7 [get_nets $scan_nets]
 # global placement
 global_placement -timing_driven -density 0.6
 
-# crossing buffers in the spine
+# output crossing buffers in the spine
 set dbu [$block getDbUnitsPerMicron]
 set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
 set crossing_nets {}
 set count 0
-foreach iterm $crossings {
+foreach iterm $output_crossing {
   lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
   $net setDoNotTouch 0
@@ -128,7 +133,7 @@ foreach iterm $crossings {
     }
   }
 }
-puts "place: $count crossing wires buffered in the spine"
+puts "place: $count output crossing wires buffered in the spine"
 set_net_routing -layers M6-M7 [get_nets $crossing_nets]
 set_dont_touch [get_nets $crossing_nets]
 detailed_placement

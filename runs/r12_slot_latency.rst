@@ -125,3 +125,11 @@ Not driven: early or late ``ts_sync`` with 10 or 64 entries, or with the shortes
 schedule lengths other than 1, 3, 4, 10 and 64. The ``random`` runs do not print which of 3 or 4 entries they
 drew. Every run that the bench has was run on the RTL and on both levels' netlists, so nothing else was left
 out. The drain path's timing is the sign-off runs' (r08, r09), not this record's.
+
+Closing run
+-----------
+
+The whole sign-off of both levels in r16 (``make signoff`` from a clean checkout of ``f26f365``) ran the bench
+on the RTL and the gate-level check on the synthesized and final netlists of both levels: 12 tests from three
+random starts and from all ones, 192 netlist runs. Every one passed and printed ``FIGURE slot_latency 8``, and
+``bench_max_slot_latency`` was 8 on the RTL at both levels.

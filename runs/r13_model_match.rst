@@ -79,3 +79,12 @@ gate level, so none is left out. The comparison covers the core-domain outputs i
 outputs frame by frame. The simulations have no cell delays, so they say nothing about timing, which the
 sign-off runs of r08 and r09 judge. The new partition of 15:54 and the top that will be built on it have not been
 simulated yet.
+
+Closing run
+-----------
+
+In r16 (``make signoff`` from a clean checkout of ``f26f365``), the bench passed 16 of 16 items on the RTL and
+the gate-level check 24 of 24 at each level: the 12 tests on the synthesized and the final netlist of each
+level, each from three random starts (``seed1`` to ``seed3``) and from all ones, 192 runs that all matched the
+reference model. These netlists are the closing layouts, so the note above on the partition of 15:54 no longer
+applies.

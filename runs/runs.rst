@@ -20,7 +20,19 @@ r06   9a8c794  bag_top       function       n/a       n/a        n/a         n/a
 r07   3c8f48d  bag_port      GDS            +4.9      0          +8.0        0           0      56.8% util.
 r08   f8fab3a  bag_port      sign-off       +29.0     0          +6.5        0           0      4,902 (56.2%)
 r09   a33cee1  bag_top       sign-off       -10.3     -70.0      +1.0        0           0      5,716 (66.9%)
+r10   61d9d7a  bag_port      sign-off       +24.1     0          +6.8        not read    0      4,919 (56.4%)
+r10   61d9d7a  bag_top       slack only     -26.5     -670.7     met         not read    0      67%
+r11   3696ee3  bag_top       global route   -49.6     -7,809.6   -18.2       not read    n/a    n/a
+r12   2fe3ff9  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
+r12   2fe3ff9  bag_top       global route   -119.5    -22,567.6  -1.6        not read    n/a    n/a
+r13   f26f365  bag_top       slack only     -43.3     -2,863.0   met         not read    0      67%
+r14   f26f365  bag_top       global route   -69.0     -957.4     -9.7        not read    n/a    n/a
+r15   f26f365  bag_top       slack only     -12.1     -17.0      met         not read    0      66.6%
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
+
+r10 to r15 have one record, "r10 to r15: closing both levels". Their timing is sign-off's for sign-off and slack-only rows and
+the layout tool's at global route otherwise. r13 to r15 ran on working copies between ``2fe3ff9`` and
+``f26f365``, which holds r15's scripts, and r10's top row is its third run (r10c in the record).
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

@@ -95,3 +95,11 @@ F8    serious  The northern partitions' ingress inputs missed       Every crossi
                setup by up to 26 ps: each 190 um crossing was       spine and is held whole through placement
                driven whole from the south edge with 130 ps of slew
 ===== ======== ==================================================== ================================================ ================================
+
+The closing run (r16, ``make signoff`` from a clean checkout) covers each row. F1, F4, F5 and F6 are closed:
+drc and lvs pass at both levels, ``scan_out[51]`` and the shift mode meet their budgets, and flat timing takes
+the top's own reference. F2 found a real miss: with the partitions' current in it, the top drops 8.83% on VDD
+and 14.16% on VSS against 2.5%, which stays open. F3 holds on placement, but after routing flat timing puts
+the east half 12 ps earlier than the west. F7 and F8 stay open: flat timing meets hold and misses setup by
+10.8 ps, and the partitions' port registers, the southern row aligned early for its ingress hold, land up to
+52.8 ps before the top's mean against 30 ps; sign-off misses setup by 14.2 ps on three northern ingress inputs.

@@ -150,8 +150,14 @@ port and its derates cancel on paths between the two. Without that buffer the re
 230 um back west along the west arm and loaded it alone, and columns 0 and 1 saw the clock 38 ps after
 columns 2 and 3 (run r09); with it the eight pins lie within 2 ps of each other (run r10). The arms or the
 register tree's root are then delayed one buffer at a time until a partition's port registers (its pin plus
-the insertion that its view states) land within 12 ps of the mean arrival of the top's registers at SS.
-The alignment is done on placement estimates after the tree is built and again on global routes.
+the insertion that its view states) land, on average, 20 to 3 ps before the mean arrival of the top's
+registers at SS. The northern row's pin repeaters each take one more buffer, which puts that row about 23 ps
+after the southern: the northern partitions' ingress crosses the southern row and needs setup time at SS,
+while the southern partitions' short ingress wires need hold time at FF, and the HB cells that give it cost
+setup about 1.7 times over at SS (runs r12 to r15). The alignment is done on placement estimates after the
+tree is built and again on global routes. After routing, flat timing puts the partitions 20 ps earlier than
+aimed and the east half 12 ps earlier than the west, so the southern row lands up to 52.8 ps before the top's
+mean at SS (run r16), outside the 30 ps that the port budgets assume.
 
 Resets
 ------
@@ -254,22 +260,26 @@ synthesis step provable for the equivalence check. The top's spine pipeline (r03
 Floorplan
 ---------
 
-The die is 664.2 x 332.1 um (2:1), and its outline is fixed from RTL freeze on. The eight partitions
-(138.672 x 126.36 um each, with their 1.08 um margins) sit in two rows of four, all in orientation R0, with
-10.8 um channels between neighbours and a 40.5 um spine between the rows. Column ``c`` holds port ``2c`` in the
-south row and ``2c+1`` in the north row, so the ingress pin groups (south edge) and egress pin groups (north
-edge) run in port order from west to east. The lower left corners of the partitions are:
+The outline frozen at RTL freeze is 664.2 x 332.1 um (2:1) for the die and 138.672 x 126.36 um for a
+partition. Both floorplans still derive their outlines, the partition's from its synthesized area and the
+top's from the partition's abstract, so when the partition's ingress budget moved to 570 ps its synthesis came
+out slightly smaller and its core lost one row. The closing layouts (run r16) are 663.12 x 331.56 um at the
+top (219,864 um2) and 138.51 x 126.09 um for a partition, inside the frozen outlines. The eight partitions sit
+in two rows of four, all in orientation R0, with 10.8 um channels between neighbours and a 40.5 um spine
+between the rows. Column ``c`` holds port ``2c`` in the south row and ``2c+1`` in the north row, so the ingress
+pin groups (south edge) and egress pin groups (north edge) run in port order from west to east. The lower left
+corners of the partitions in run r16 are:
 
 ======== ============= ============= =========================================================
 Column   South row     North row     Notes
 ======== ============= ============= =========================================================
-0        ``u_port0``   ``u_port1``   at x = 70.632 um
-1        ``u_port2``   ``u_port3``   at x = 220.104 um
-2        ``u_port4``   ``u_port5``   at x = 369.576 um
-3        ``u_port6``   ``u_port7``   at x = 519.048 um
+0        ``u_port0``   ``u_port1``   at x = 70.2 um
+1        ``u_port2``   ``u_port3``   at x = 219.51 um
+2        ``u_port4``   ``u_port5``   at x = 368.82 um
+3        ``u_port6``   ``u_port7``   at x = 518.13 um
 ======== ============= ============= =========================================================
 
-The south row stands at y = 19.44 um and the north row at y = 186.3 um. The south and north port margins are
+The south row stands at y = 19.44 um and the north row at y = 186.03 um. The south and north port margins are
 18.36 um tall. A port's pins take half of its column's edge but reach across the whole partition, so up to
 about 350 wires cross one line of the margin; at 8.64 um the router could not clear them. The west margin (69.6
 um) holds the slot timer, schedule and ring master with the spine west of column 0's middle, by the slot-timing
@@ -291,13 +301,20 @@ Power and IR drop
 
 The static IR drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a
 partition and 2.5% at the top. The top takes its supply from a bump array of 40 um pitch for each rail, with
-a source on the M9 straps under each bump. A partition takes its supply from the top's M6 straps over its pins.
+a source on the M9 straps under each bump. A partition brings its supply on 23 M6 straps for each rail, which
+the top's M7 straps cross and drop onto.
 
 The macro power is the specification's 3.5 mW per macro at one access per cycle, or 56 mW for a partition's
 sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
 it is accessed, and the power analysis counts 93.5 mW for the sixteen at the workload's activity (run r10).
 The analysis is therefore the more pessimistic one, and no macro power is set in its place. The partition
-draws 99.4 mW in all and drops 0.43% (run r10).
+draws 99.4 mW in all and drops 0.41% (run r16).
+
+The block draws 802 mW at the workload, 795 mW of it in the eight partitions, and all of it through the top's
+grid. The top drops 8.83% on VDD and 14.16% on VSS (run r16): up to 5% at its own cells, and the rest where
+the analysis draws each partition's current at one node of one of its M6 straps at its centre. The grid, M7 straps every 10.8 um, M8
+every 20 um and M9 every 40 um for each rail, is too weak for that current. Twice as many M8 and M9 straps
+brought VSS to 6.87% and left VDD at 8.73% (run r17), so the grid stays an open item.
 
 Timing budget
 -------------
@@ -318,7 +335,7 @@ each side and no common-path credit for a port delay, that depth costs a port pa
 and 45 ps of hold at FF, which the top's own budgets must hold. The top's port buffer and the unbuffered
 crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus 95 ps of
 wire and 30 ps of clock offset. Ingress inputs give the top 20 ps more, since its crossings into the northern
-row, buffered once in the spine, still missed by up to 50 ps at global route under that derate (run r11):
+row still missed by up to 50 ps at global route under that derate (run r11):
 
 =============================== ================== ================== ========================================
 Partition ports                 Input delay (max)  Output delay (max)  Minimum

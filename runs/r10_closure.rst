@@ -1,4 +1,4 @@
-r10 to r15: closing both levels
+r10 to r17: closing both levels
 ===============================
 
 Runs r08 and r09 left the partition open on drc alone and the top open on drc, slack and levels, with flat
@@ -71,7 +71,8 @@ r12   partition ingress budget 570 ps; alignment within 12 ps of    -119.5 ps   
 r13   northern partitions one buffer (23 ps) later than southern    -36.9 ps            -43.3 ps, 230 ends
 r14   northern ingress crossings whole again, ``ig_tready`` of the  -69.0 ps            not run
       northern row buffered in the spine
-r15   alignment window 20 to 3 ps before the mean                   see below           see below
+r15   alignment window 20 to 3 ps before the mean                   -120.9 ps           -12.1 ps, 2 ends
+r16   r15's scripts, ``make signoff`` from a clean checkout         -120.9 ps           -14.2 ps, 3 ends
 ===== ============================================================= =================== ===================
 
 In r11 the first placement left the crossings free until their spine buffer went in, and each took two buffers
@@ -81,3 +82,44 @@ southern row later at FF, and hold repair gave its ingress inputs HB cells of up
 spine buffer's input wire took 106 ps in sign-off against 68 ps in the layout tool's own extraction (layout
 -4.7 ps, sign-off -43.3 ps). In r14 the northern ``ig_tready`` outputs, driven whole across the southern row,
 missed by 37 ps once the northern row was later, and the alignment put the southern row back near the mean.
+In r15 the routed repair took the top from -89.1 ps after detailed routing to +7.5 ps in its own extraction,
+mostly by resizing the HB cells that hold repair had put on the southern ingress inputs, and the ECO stage
+then read +2.2 ps and made no change (its round, aimed at 15 ps, gained too little and was taken back). Sign-off
+read -12.1 ps on 2 endpoints in a slack-only run and -14.2 ps on 3 in the whole runs, all on the northern
+partitions' ``ig_tkeep`` and ``ig_tuser`` inputs, where its extraction reads the 190 um crossing about 14 ps
+slower than the layout tool's.
+
+Closing run
+-----------
+
+r16 is ``make signoff`` from a clean checkout of ``f26f365``. It rebuilt both levels to the same figures as
+r12 and r15, to the picosecond, and ran every check.
+
+============================ ========================================================================
+Step                         Result
+============================ ========================================================================
+Partition sign-off           SIGNOFF PASS, setup +14.1 ps, hold +6.7 ps, IR 0.41%
+Top sign-off                 SIGNOFF FAIL: ir (8.83% VDD, 14.16% VSS) was not yet listed; slack open
+                             at -14.2 ps; drc, lvs, levels and 27 other checks pass
+Flat timing                  setup -10.8 ps at func SS, hold met at SS and FF in both modes; fails
+                             on the port-register window (-52.8 to +4.4 ps at SS)
+Scan shift, 53 chains        pass, 61,176 flops
+Four-state, floorplans, SLVT pass
+IR sum over the levels       fail, 9.24% VDD and 14.56% VSS
+Pin tables                   fail: the committed tables were from r09; regenerated from r16 since
+Memory remap, withdrawn      pass
+macro
+Hand-off views               built; read back clean, but the top's view differs from sign-off by up to
+                             34.2 ps on the partitions' ingress inputs (bound 6 ps)
+Bad-input cases after        pass (each check failed on its bad input)
+sign-off
+============================ ========================================================================
+
+The top's ir check now counts the partitions' current (99.4 mW each), since the partition's own run passed on
+the same GDS. The top's own cells drop up to 5% and each partition's centre, where the analysis draws its
+current at one node of one M6 strap, up to 14%. In r17, denser M8 and M9 straps (each rail every 10 um on M8
+and every 20 um on M9, in place of 20 and 40) brought VSS to 6.87% and left VDD at 8.73%, with the top's own
+cells at 3.4% and 4.3%. That was not enough to meet 2.5%, and it was not taken. Flat timing puts the routed
+partitions 20 ps earlier than the alignment on global routes aimed, and the H-tree's east half 12 ps earlier
+than its west half, so the southern row, which the alignment leaves early on purpose, falls outside the 30 ps
+window.

@@ -28,9 +28,13 @@ r12   2fe3ff9  bag_top       global route   -119.5    -22,567.6  -1.6        not
 r13   f26f365  bag_top       slack only     -43.3     -2,863.0   met         not read    0      67%
 r14   f26f365  bag_top       global route   -69.0     -957.4     -9.7        not read    n/a    n/a
 r15   f26f365  bag_top       slack only     -12.1     -17.0      met         not read    0      66.6%
+r16   f26f365  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
+r16   f26f365  bag_top       sign-off       -14.2     -21.5      +10.7       not read    0      4,853 (66.6%)
+r17   n/a      bag_top       ir only        n/a       n/a        n/a         n/a         n/a    n/a
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
-r10 to r15 have one record, "r10 to r15: closing both levels". Their timing is sign-off's for sign-off and slack-only rows and
+r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
+and r17 a trial of a denser top grid whose scripts were not committed. Their timing is sign-off's for sign-off and slack-only rows and
 the layout tool's at global route otherwise. r13 to r15 ran on working copies between ``2fe3ff9`` and
 ``f26f365``, which holds r15's scripts, and r10's top row is its third run (r10c in the record).
 

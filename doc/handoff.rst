@@ -100,63 +100,52 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` on the routed top of run r09 (layout at commit
-``a33cee1``) and its sign-off run at ``caf9810`` (``build/signoff/bag_top``, verdict OPEN). The partition's views
-that this sign-off run read were overwritten when the partition was rebuilt, so the partition's hand-off was made
-from the sign-off run's copy of the r08 partition DEF, extracted again with the kit's rules, and its views were
-written again from it. That copy is close to, but not the same as, what sign-off timed.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r16, ``make signoff`` from a clean
+checkout of ``f26f365``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
 ============ ==================================== ===========================================================
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
-``bag_port`` netlist with SPEF and SDC            30,671 instances, setup +24.7 ps, hold +20.9 ps at SS
-``bag_port`` physical netlist                     78,624 instances (47,953 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            47,392 instances, setup -76.9 ps, hold +17.0 ps at SS
-``bag_top``  physical netlist                     295,996 instances (248,604 physical), as in the DEF
-``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.36 um as the die, 114 cells
-``bag_top``  GDS                                  top ``bag_top``, 664.2 x 332.1 um as the die, 134 cells
+``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +8.5 ps, hold +19.0 ps at SS
+``bag_port`` physical netlist                     78,474 instances (47,571 fill, decap and taps), as in the DEF
+``bag_top``  netlist with SPEF and SDC            38,863 instances, setup +9.6 ps, hold +29.3 ps at SS
+``bag_top``  physical netlist                     283,433 instances (244,570 physical), as in the DEF
+``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.09 um as the die, 116 cells,
+                                                  ``fakeregfile_128x64`` an empty cell
+``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 136 cells
 ============ ==================================== ===========================================================
-
-The top's netlist session reads setup -76.9 ps where sign-off reads -10.3 ps, because its worst path runs through
-the rewritten partition view.
 
 Port timing
 ~~~~~~~~~~~
 
-Each figure is the worst slack of the group at SS in the functional mode, with the view's slack moved onto the
-reference register as above. The view is compared with the netlist session on the same SPEF and partition view
-(without the shared clock-path credit, which the view can't hold), and with sign-off's port slack in
-``timing/func/SS/sta.tsv``. The bound is 6 ps either way, except that against sign-off an output may be the more
-pessimistic by any amount.
+Each figure is the worst slack of a port group at SS in the functional mode, with the view's slack moved onto
+the reference register. The view is compared with a session on the netlist it came from, on the same SPEF and
+partition view (without the shared clock-path credit, which the view can't hold), and with sign-off's port
+slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
+amount.
 
-================= ====== ============ ========== ============= ============ ==============
-Ports             Check  Netlist (ps) View (ps)  Largest       Sign-off     Largest
-                                                 difference    (ps)         difference
-================= ====== ============ ========== ============= ============ ==============
-``ig*_tdata``     setup  -14.9        -14.7      -4.1          -6.9         -29.2
-``ig*_tdata``     hold   38.7         40.1       5.1           37.3         24.3
-``ig*_tkeep``     setup  -21.8        -21.4      -1.4          -10.3        22.6
-``ig*_tuser``     setup  1.4          1.9        -3.4          5.3          22.0
-``ig*_tready``    setup  -21.6        -21.7      -0.7          77.3         -99.8
-``eg*_data``      setup  -61.0        -61.1      -0.8          31.0         -104.1
-``eg*_data``      hold   61.2         61.8       0.8           148.9        -104.8
-``ts_sync``       setup  -10.6        -10.2      0.4           -7.5         -2.7
-``ts_sync``       hold   147.2        148.3      1.1           143.8        4.5
-``ring_in_*``     setup  5436.2       5437.6     1.5           5434.8       4.4
-``ring_in_*``     hold   50.8         52.3       1.5           51.1         1.8
-``ring_out_*``    setup  5300.8       5301.2     0.6           5387.9       -86.7
-``scan_in``       setup  63.0         63.5       1.6           56.0         12.3
-``scan_out``      setup  -97.5        -97.5      -0.9          -7.7         -112.3
-================= ====== ============ ========== ============= ============ ==============
+Against its own netlist the view holds every port group but the resets within 5.1 ps (``ig*_tdata`` hold). Against
+sign-off the groups that stay inside the top agree (``ts_sync`` within 2.9 ps, ``ring_in_*`` within 4.7 ps,
+``scan_in`` hold within 5.1 ps), and the outputs are the more pessimistic, by the shared clock-path credit. The
+inputs that enter a partition do not agree, and the check fails:
 
-Against its own netlist the view holds every port but the resets within 5.1 ps. Against sign-off, the ports that stay inside the
-top (``ts_sync`` and the ring inputs) agree within 4.5 ps. The ports that pass through a partition differ by up to
-29 ps because the partition's view is the rewritten one, and the check fails on that, first of all because the
-sign-off run's recorded input ``build/bag_port/bag_port_ss.lib`` differs from the hand-off's. The outputs are the
-more pessimistic by the shared clock-path credit and, on the partition ports, by the rewritten view. The resets
-are left out, as above. Once both levels are rebuilt and signed off again, ``make handoff_check`` compares them
-without this caveat.
+================= ====== ============ ========== ============
+Ports             Check  Sign-off     View (ps)  Difference
+                         (ps)                    (ps)
+================= ====== ============ ========== ============
+``ig*_tdata``     setup  11.7         14.9       34.2
+``ig*_tdata``     hold   76.7         78.5       -27.2
+``ig*_tkeep``     setup  -14.2        10.1       29.9
+``ig*_tuser``     setup  0.5          30.5       32.6
+``ig*_tvalid``    setup  31.9         41.5       12.6
+``scan_in``       setup  72.1         75.4       8.6
+================= ====== ============ ========== ============
+
+The view and its netlist session read the flow's own extraction (``final.spef``), and sign-off extracts the
+layout again. On the crossing wires into the partitions the two differ, by the same amount as the top's slack in
+the layout tool (+2.1 ps) and in sign-off (-14.2 ps). A chip run that times the block by this view must allow
+for that, or take the top's netlist with sign-off's parasitics. This stays open.
 
 The check fails on a bad input. With ``bag_top_ss.lib`` cut off halfway in a copy of the hand-off, the top's
 view session at SS stops on a syntax error in the Liberty file (``STA-0164``, a string has no end), and the check

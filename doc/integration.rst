@@ -1,7 +1,7 @@
 Shangqiu-BAG integration notes
 ==============================
 
-Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 664.2 x 332.1 um in ASAP7. It holds eight copies of
+Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 663.12 x 331.56 um in ASAP7. It holds eight copies of
 the port partition ``bag_port`` (``u_port0`` to ``u_port7``, each with sixteen ``fakeregfile_128x64`` macros) in
 two rows of four around a central spine, with the schedule, slot timer, counters and ring station in the spine.
 Each port takes one 512-bit AXI4-Stream word per cycle from the packet processor and sends framed bursts to the TX
@@ -10,9 +10,8 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from the whole sign-off runs of the partition (run r08, ``build/signoff/bag_port``) and of the
-top (run r09, ``build/signoff/bag_top``), both on commit ``caf9810``, unless a row names another run. The top's
-layout is being rebuilt, and the places where its figures will change are marked.
+Figures below come from run r16, ``make signoff`` from a clean checkout of commit ``f26f365``, with the top's
+sign-off run again at ``dd99a6f`` once its open items were listed, unless a row names another run.
 
 Clocks
 ------
@@ -38,19 +37,18 @@ reverse.
 ======================= ======== ======== ======== ============================================
 Mean arrival            SS       TT       FF       Source
 ======================= ======== ======== ======== ============================================
-``clk_core``, top       623.9 ps 484.5 ps 405.0 ps r09, sign-off clocks check, 4,336 clock pins
-``clk_ring``, top       605.9 ps 453.3 ps 366.2 ps r09, same
-``clk_core``, partition 247.3 ps 180.6 ps 144.6 ps r08, inside one partition from its own pin
+``clk_core``, top       625.9 ps 481.5 ps 398.8 ps r16, sign-off clocks check
+``clk_ring``, top       517.3 ps 392.3 ps 320.9 ps r16, same
+``clk_core``, partition 252.3 ps 182.8 ps 145.5 ps r16, inside one partition from its own pin
 ======================= ======== ======== ======== ============================================
 
-The top's insertion at FF is 0.65 of that at SS, so a chip tree with another ratio matches it at one corner only.
-The difference at the other corners comes out of the port budgets in the same way as any other offset. Figures of
-the closing run follow.
+The top's insertion at FF is 0.64 of that at SS, so a chip tree with another ratio matches it at one corner only.
+The difference at the other corners comes out of the port budgets in the same way as any other offset.
 
-The top's registers that meet the ports lie within 33.2 ps of the mean at SS (r09, port skew, against 47 ps).
-The partitions' port registers must lie within 30 ps of the same mean for the partition budgets to hold (see Port
-budgets). The flat timing check on the outputs of r08 and r09 puts them at -25.4 to +41.6 ps, because the
-H-tree's two halves differ by 42 ps, and this is the first item under Limits and open items.
+The top's registers that meet the ports lie within 28.4 ps of the mean at SS (r16, port skew, against 47 ps).
+The partitions' port registers should lie within 30 ps of the same mean for the partition budgets to hold (see
+Port budgets). Flat timing in r16 puts the northern row at -26.3 to +4.4 ps and the southern row, which the
+top's tree delivers about 23 ps earlier on purpose, at -52.8 to -21.9 ps at SS; this is an open item below.
 
 Resets
 ------
@@ -111,11 +109,11 @@ the specification, section Port budgets:
 ========================== ===================== ================== =============================================
 Partition ports            Input (max)           Output (max)       Reason
 ========================== ===================== ================== =============================================
-``ig_*``                   550 ps                550 ps             425 + 95 + 30
+``ig_*``                   570 ps                550 ps             425 + 95 + 30, and 20 for the top's derate
 ``eg_*``                                         500 ps             375 + 95 + 30
 slot, reset, events        282.4 ps                                 driven by the top's own column registers
 ring                       4 ns                  4 ns               as at the top
-scan, core chains          600 ps                600 ps             282 + about 290 of wire along the spine + 30
+scan, core chains          600 ps                600 ps             282 + up to 290 of wire + 30
 ========================== ===================== ================== =============================================
 
 The minimum of the partition's ingress, egress, slot, reset and event ports is -10 ps (20 ps of port buffer at FF
@@ -159,27 +157,26 @@ VSS    136     17 x 8                 (11.08, 31.071)
 The 3% static drop of each rail is shared as 0.5% inside a partition and 2.5% at the top, because the two
 levels' drops add. Percentages are of the 0.7 V supply.
 
-========================= ============== ============== ========== ==========================================
-Drop                      VDD            VSS            Share      Run
-========================= ============== ============== ========== ==========================================
-Partition                 0.43% (3.0 mV) 0.40% (2.8 mV) 0.5%       r08, sign-off ir check
-Top, its own cells        0.55% (3.9 mV) 0.57% (4.0 mV) 2.5%       r09, sign-off ir check
-Both levels               0.98%          0.97%          3%         r08 and r09, IR sum check
-========================= ============== ============== ========== ==========================================
+========================= =============== ================ ========== =====================================
+Drop                      VDD             VSS              Share      Run
+========================= =============== ================ ========== =====================================
+Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r16, sign-off ir check
+Top, with the partitions  8.83% (61.8 mV) 14.16% (99.1 mV) 2.5%       r16, sign-off ir check, open
+Both levels               9.24%           14.56%           3%         r16, IR sum check, open
+========================= =============== ================ ========== =====================================
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r08, of which 93.5 mW in the 16 macros
-Top's own cells           7.7 mW       r09
-Block                     803 mW       eight partitions and the top
+One partition             99.4 mW      r16, of which 93.5 mW in the 16 macros
+Top's own cells           7.1 mW       r16
+Block                     802 mW       r16, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
-power, the activity comes from a simulation without cell delays, and the top's IR run leaves out the partitions'
-current (see Limits and open items). Figures of the closing run follow.
+power, and the activity comes from a simulation without cell delays.
 
 Routing over the block
 ----------------------
@@ -196,19 +193,19 @@ Scan
 
 Every flop is on one of 53 chains, and each chain stays in one clock domain. Chain ``k`` of port ``p`` runs from
 ``scan_in[5+6p+k]`` to ``scan_out[5+6p+k]``, and chains 0 to 4 are the top's. The ASAP7 scan flop has an inverted
-output, so some chains invert. Lengths and inversions are those of the scan shift check on the outputs of r08
-and r09 (``make scan_shift_block``, 61,176 flops, every chain passing):
+output, so some chains invert. Lengths and inversions are those of the scan shift check in r16
+(``make scan_shift_block``, 61,176 flops, every chain passing):
 
 ==================== ====== ================================= ===================== ==========
 Chains               Domain Length (flops)                    Inverting             Owner
 ==================== ====== ================================= ===================== ==========
-0 to 3               core   1,054, 1,053, 1,053, 1,055        1, 2 and 3            top
+0 to 3               core   1,054, 1,053, 1,054, 1,054        1                     top
 4                    ring   105                               yes                   top
 ``5+6p`` to ``9+6p`` core   1,395, 1,396, 1,397, 1,396, 1,396 ``5+6p`` and ``7+6p`` port ``p``
 ``10+6p``            ring   127                               yes                   port ``p``
 ==================== ====== ================================= ===================== ==========
 
-A full load takes 1,397 shift cycles, 14.0 us at 100 MHz. Figures of the closing run follow. ``scan_en`` is the
+A full load takes 1,397 shift cycles, 14.0 us at 100 MHz. ``scan_en`` is the
 shift enable of every scan flop and the test enable of every clock gate. In the functional mode it must be held at
 0, and the functional constraints set it so. In the shift mode it is free and timed as an input against both
 clocks, with 3 ns (30% of the shift period).
@@ -258,31 +255,33 @@ file is made and how it was read back.
 Limits and open items
 ---------------------
 
-The design is not signed off. The misses that the sign-off command reports stand in the pending list with their
-figures, and the other items below are limits of the kit, the macro model or the flow.
+The design is not signed off. The partition gives SIGNOFF PASS. The top's misses and the block's own checks that
+fail stand in the pending list with their figures (run r16), and the other items below are limits of the kit,
+the macro model or the flow.
 
-- Flat timing across the levels fails. The H-tree's halves differ by 42 ps, so the port registers of columns 0
-  and 1 land up to 41.6 ps after the top's mean and those of columns 2 and 3 up to 25.4 ps before it, against
-  30 ps. Functional setup misses by 67.5 ps at SS. The hold misses (-90.3 ps at SS) come from the flat
-  session's choice of a partition register as the ring clock's reference. Figures of the closing run follow.
-- The top misses setup by 10.3 ps on 8 ingress inputs of column 1 behind hold cells, and by 7.7 ps on
-  ``scan_out[51]`` in the functional mode, and shift-mode hold by 22.8 ps on one scan enable (r09). Figures of
-  the closing run follow.
+- The top misses setup by 14.2 ps on 3 ingress inputs of the northern partitions (``ig7_tkeep[22]`` worst).
+  Every port path pays the 5% derate on about 620 ps of clock at both ends with no common-path credit, and the
+  crossing into the northern row is 190 um of wire driven from the south margin.
+- The top's static IR drop is 8.83% on VDD and 14.16% on VSS against 2.5%, once the partitions' 99.4 mW each
+  is drawn through the top's grid. The top's own cells drop up to 5%; the rest is at the partitions' centres,
+  where the analysis draws each partition's current at one node. The summed drop over the levels (9.24%, 14.56%)
+  fails its 3% too. The grid needs strengthening before the block is used at this power.
+- Flat timing meets hold in both modes at SS and FF and misses setup by 10.8 ps at SS. It fails on the window
+  of the partitions' port registers: the southern row, aligned early so that its short ingress wires need fewer
+  hold cells, lands 23.5 to 52.8 ps before the top's mean at SS, against the 30 ps that the port budgets assume.
+- The top's Liberty view reads the partitions' ingress inputs up to 34 ps more optimistic than sign-off (see
+  the hand-off record), because it carries the flow's own extraction.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
-  put the memory's real layout into that cell. At r08 and r09 the GDS still drew the abstract, and DRC rule
-  M4.S.2 failed inside every macro (218 markers in the partition's sampled windows, 1,538 at the top) on the
-  abstract's own pin-to-supply spacing. With the empty cell the partition of r08 passes drc and lvs. The top's
-  row and its levels check stay open until its closing run. Figures of the closing run follow.
+  put the memory's real layout into that cell. drc and lvs pass at both levels on that basis.
 - The macro has a typical-only Liberty view (218 ps access, 50 ps setup and hold), derated by 10% in sign-off.
   Every timing, power and IR figure that touches a macro is an estimate.
-- The top's IR drop counts only its own cells, since the partitions' current is added only once the partition's
-  own run passes. The drops of both levels are summed by the IR sum check instead.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal to the cells' pins and the macros
-  were not checked inside, and no antenna check was run. DRC ran on sampled windows (37 of 182 in the
-  partition, 456 of 2,278 at the top).
+  were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has about 292,000 placed cells against the planned 208,000, and the top 47,384 against 16,000, with
-  9,080 port buffers, 2,088 egress crossing buffers, about 3,200 hold cells and the clock trees (r09).
-- ``make signoff`` has not been run from a clean checkout in one piece. Its steps were run one by one.
+- The block has 193,796 cells over the levels (38,855 at the top, 30,887 in each partition) against the
+  planned 208,000. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
+  10,000 hold cells, many of them in the shift mode's chains.
+- The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
+  and 138.672 x 126.36 um), since the floorplans still derive them from the synthesized area.

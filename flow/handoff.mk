@@ -25,8 +25,6 @@ $(HANDOFF)/memory_remap_table.rst: doc/memory_remap_table.rst
 # layouts and the partition's abstract and timing views, as the flow wrote them
 $(HANDOFF)/bag_port/bag_port.gds: $(BAG_PORT_BUILD)/final.gds
 $(HANDOFF)/bag_top/bag_top.gds: $(BAG_TOP_BUILD)/final.gds
-$(HANDOFF)/bag_port/bag_port.spef: $(BAG_PORT_BUILD)/final.odb
-$(HANDOFF)/bag_top/bag_top.spef: $(BAG_TOP_BUILD)/final.odb
 $(HANDOFF)/bag_port/bag_port.lef: $(BAG_PORT_BUILD)/bag_port.lef
 
 $(HANDOFF)/bag_port/bag_port.gds $(HANDOFF)/bag_top/bag_top.gds $(HANDOFF)/bag_port/bag_port.lef:
@@ -37,10 +35,22 @@ $(HANDOFF)/bag_port/bag_port_%.lib: $(BAG_PORT_BUILD)/bag_port_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-# The final stage extracts with the kit's rules, which hold a single corner, and writes it beside the database.
+# Wires, constraints and the top's timing views carry sign-off's extraction of each level, which holds a
+# single corner with the kit's rules, so the level's sign-off must have run first.
+HANDOFF_SIGNOFF ?= build/signoff/bag_top
+HANDOFF_PORT_SIGNOFF ?= build/signoff/bag_port
+BAG_PORT_SIGNOFF_SPEF := $(HANDOFF_PORT_SIGNOFF)/parasitics/SS.spef
+BAG_TOP_SIGNOFF_SPEF := $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+
+$(BAG_PORT_SIGNOFF_SPEF) $(BAG_TOP_SIGNOFF_SPEF):
+	@echo "handoff: $@ is missing; the level's sign-off run writes it"; exit 1
+
+$(HANDOFF)/bag_port/bag_port.spef: $(BAG_PORT_SIGNOFF_SPEF)
+$(HANDOFF)/bag_top/bag_top.spef: $(BAG_TOP_SIGNOFF_SPEF)
+
 $(HANDOFF)/bag_port/bag_port.spef $(HANDOFF)/bag_top/bag_top.spef:
 	mkdir -p $(@D)
-	cp $(<D)/final.spef $@
+	cp $< $@
 
 # constraints as written, which source the sign-off helper
 $(HANDOFF)/bag_port/source/%.sdc: constraints/%.sdc
@@ -55,19 +65,21 @@ $(HANDOFF)/bag_top/source/%.sdc: constraints/%.sdc
 HANDOFF_LEVEL_SCRIPT := $(call content,handoff_level,flow/handoff/level.tcl)
 
 $(HANDOFF)/bag_port/bag_port.v $(HANDOFF)/bag_port/bag_port.physical.v $(HANDOFF)/bag_port/bag_port.func.sdc &: \
-    $(BAG_PORT_BUILD)/final.odb constraints/bag_port.func.sdc $(HANDOFF_LEVEL_SCRIPT)
-	$(call handoff_level,bag_port,$(BAG_PORT_BUILD),func)
+    $(BAG_PORT_BUILD)/final.odb $(BAG_PORT_SIGNOFF_SPEF) constraints/bag_port.func.sdc $(HANDOFF_LEVEL_SCRIPT)
+	$(call handoff_level,bag_port,$(BAG_PORT_BUILD),func,HANDOFF_SPEF=$(BAG_PORT_SIGNOFF_SPEF))
 
-$(HANDOFF)/bag_port/bag_port.shift.sdc: $(BAG_PORT_BUILD)/final.odb constraints/bag_port.shift.sdc $(HANDOFF_LEVEL_SCRIPT)
-	$(call handoff_level,bag_port,$(BAG_PORT_BUILD),shift)
+$(HANDOFF)/bag_port/bag_port.shift.sdc: $(BAG_PORT_BUILD)/final.odb $(BAG_PORT_SIGNOFF_SPEF) constraints/bag_port.shift.sdc \
+    $(HANDOFF_LEVEL_SCRIPT)
+	$(call handoff_level,bag_port,$(BAG_PORT_BUILD),shift,HANDOFF_SPEF=$(BAG_PORT_SIGNOFF_SPEF))
 
 $(HANDOFF)/bag_top/bag_top.v $(HANDOFF)/bag_top/bag_top.physical.v $(HANDOFF)/bag_top/bag_top.func.sdc &: \
-    $(BAG_TOP_BUILD)/final.odb $(BAG_PORT_BUILD)/bag_port_ss.lib constraints/bag_top.func.sdc $(HANDOFF_LEVEL_SCRIPT)
-	$(call handoff_level,bag_top,$(BAG_TOP_BUILD),func,HANDOFF_PARTITION_LIB=$(BAG_PORT_BUILD)/bag_port_ss.lib)
-
-$(HANDOFF)/bag_top/bag_top.shift.sdc: $(BAG_TOP_BUILD)/final.odb $(BAG_PORT_BUILD)/bag_port_ss.lib constraints/bag_top.shift.sdc \
+    $(BAG_TOP_BUILD)/final.odb $(BAG_TOP_SIGNOFF_SPEF) $(BAG_PORT_BUILD)/bag_port_ss.lib constraints/bag_top.func.sdc \
     $(HANDOFF_LEVEL_SCRIPT)
-	$(call handoff_level,bag_top,$(BAG_TOP_BUILD),shift,HANDOFF_PARTITION_LIB=$(BAG_PORT_BUILD)/bag_port_ss.lib)
+	$(call handoff_level,bag_top,$(BAG_TOP_BUILD),func,HANDOFF_PARTITION_LIB=$(BAG_PORT_BUILD)/bag_port_ss.lib HANDOFF_SPEF=$(BAG_TOP_SIGNOFF_SPEF))
+
+$(HANDOFF)/bag_top/bag_top.shift.sdc: $(BAG_TOP_BUILD)/final.odb $(BAG_TOP_SIGNOFF_SPEF) $(BAG_PORT_BUILD)/bag_port_ss.lib \
+    constraints/bag_top.shift.sdc $(HANDOFF_LEVEL_SCRIPT)
+	$(call handoff_level,bag_top,$(BAG_TOP_BUILD),shift,HANDOFF_PARTITION_LIB=$(BAG_PORT_BUILD)/bag_port_ss.lib HANDOFF_SPEF=$(BAG_TOP_SIGNOFF_SPEF))
 
 # handoff_level LEVEL,BUILD,MODE,MORE_ENVIRONMENT
 define handoff_level
@@ -87,16 +99,16 @@ $(HANDOFF)/bag_top/bag_top.lef: $(HANDOFF)/bag_top/bag_top_ss.lib ;
 
 $(HANDOFF)/bag_top/bag_top_%_clocks.tsv: $(HANDOFF)/bag_top/bag_top_%.lib ;
 
-$(HANDOFF)/bag_top/bag_top_%.lib: $(BAG_TOP_BUILD)/final.odb $(BAG_PORT_BUILD)/bag_port_%.lib $(HANDOFF_WORK)/bag_top.views.sdc \
-    $(call content,handoff_top_views,flow/bag_top/views.tcl)
+$(HANDOFF)/bag_top/bag_top_%.lib: $(BAG_TOP_BUILD)/final.odb $(BAG_TOP_SIGNOFF_SPEF) $(BAG_PORT_BUILD)/bag_port_%.lib \
+    $(HANDOFF_WORK)/bag_top.views.sdc $(call content,handoff_top_views,flow/bag_top/views.tcl)
 	mkdir -p $(@D)
 	BAG_TOP_BUILD=$(BAG_TOP_BUILD) BAG_TOP_VIEWS=$(@D) BAG_TOP_VIEWS_SDC=$(HANDOFF_WORK)/bag_top.views.sdc \
+	  BAG_TOP_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef \
 	  BAG_PORT_VIEWS=$(BAG_PORT_BUILD) BAG_TOP_CORNER=$(shell echo $* | tr a-z A-Z) BAG_TOP_THREADS=$(TOOL_THREADS) \
 	  $(LAYOUT) flow/bag_top/views.tcl > $(HANDOFF_WORK)/bag_top_views_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/bag_top_views_$*.log; exit 1)
 
 # read-back of every view by the tool that would use it, and the top's port timing against sign-off's
-HANDOFF_SIGNOFF ?= build/signoff/bag_top
 HANDOFF_CHECK_BUILD ?= build/checks/handoff
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/handoff_check.py --layout '$(LAYOUT)' --threads $(TOOL_THREADS) \
   --top-def $(BAG_TOP_BUILD)/final.def --partition-def $(BAG_PORT_BUILD)/final.def --signoff $(HANDOFF_SIGNOFF)

@@ -22,10 +22,12 @@ foreach lib [list \
 read_liberty $::env(BAG_PORT_VIEWS)/bag_port_$name.lib
 read_db $build/final.odb
 
-# The wires are read before the constraints, because the port budgets take the registers' mean clock
-# arrival at the moment the SDC is read. The SDC has no driving cells, since the view would count the
-# driver into every arc.
-read_spef $build/final.spef
+# The wires are sign-off's extraction of this layout. The layout tool's own splits each wire finer and
+# spreads its coupling along it, and read the crossing wires into the partitions up to 17 ps faster, so
+# a view made from it was more optimistic than sign-off (run r16). The wires are read before the
+# constraints, because the port budgets take the registers' mean clock arrival at the moment the SDC is
+# read. The SDC has no driving cells, since the view would count the driver into every arc.
+read_spef $::env(BAG_TOP_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(BAG_TOP_VIEWS_SDC)
 set_propagated_clock [all_clocks]

@@ -36,9 +36,9 @@ if {$mode eq "func"} {
   write_verilog -remove_cells $physical $out/$level.v
 }
 
-# Constraints resolved on the routed level at SS. The port budgets and the reset bounds take the
-# registers' clock arrival when the SDC is read, so the wires come first.
-read_spef $build/final.spef
+# Constraints resolved on the routed level at SS, on sign-off's extraction. The port budgets and the
+# reset bounds take the registers' clock arrival when the SDC is read, so the wires come first.
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

@@ -12,13 +12,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # Cell rails on M1 and M2 climb straight to M7. M7 to M9 carry the supply over the whole die, and M9
-# becomes the supply pins, with one strap of each rail under every bump of the 40 um array.
+# becomes the supply pins. Each partition draws 142 mA, 94% of it in its macro block, and sign-off reads
+# M7 to M9 at 0.4 ohm a square, so the grid is as dense as routing and the deck allow. M7 gives each
+# rail a strap every 5.4 um, a fifth of its tracks, which leaves over two thirds of the tracks above a
+# partition to the crossings. M8 and M9 carry no signals. M8 takes the widest strap that keeps the
+# deck's 1 um spacing at a 2.5 um step. M9 is capped at 2 um a strap, with 4 um between wide straps,
+# so each rail has a column of three straps, 14 um wide, under every column of its bumps, 40 um apart.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -spacing 4.856
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 5.0 -spacing 8.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 -offset 10.0 -spacing 18.4
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.7 -spacing 2.156
+add_pdn_stripe -grid top -layer M8 -width 1.5 -pitch 5.0 -offset 1.0 -spacing 1.0
+foreach offset {4.0 10.0 16.0} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 40.0 -offset $offset -spacing 18.0
+}
 
 # via arrays
 # Stock via arrays break the deck's cut spacing above M6 (V6 wants 45 nm, pdngen gives 34), and at

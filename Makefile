@@ -72,6 +72,12 @@ FLAT_TIMING_BUILD ?= build/checks/flat_timing
 
 FLAT_TIMING_CONSTRAINTS ?= constraints
 
+# The top's IR drop with each partition's current on the partition straps above the cells and macros
+# that draw it, from both levels' sign-off power and the partition's own drop
+.PHONY: ir_spread
+ir_spread:
+	python3 scripts/ir_spread.py --layout '$(LAYOUT)' $(IR_SPREAD_ARGS)
+
 .PHONY: flat_timing selftest_signoff
 flat_timing:
 	python3 scripts/flat_timing.py --layout '$(LAYOUT)' --signoff $(FLAT_TIMING_SIGNOFF) \

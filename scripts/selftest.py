@@ -304,6 +304,20 @@ def handoff_truncated_liberty():
     return ["make", "-s", "handoff_check_on", f"HANDOFF_ON={folder}", f"BUILD_CHECK={WORK / 'handoff_check'}"]
 
 
+def ir_spread_one_bump():
+    # each rail is fed from its first bump point alone
+    bumps = (ROOT / "signoff/bag_top.bumps.toml").read_text()
+    kept = []
+    for rail in ("VDD", "VSS"):
+        found = re.search(r"^sources\." + rail + r" = \[\n\s*(\[[^\]]*\]),", bumps, re.M)
+        if not found:
+            raise SystemExit(f"selftest: no {rail} sources in signoff/bag_top.bumps.toml")
+        kept.append(f"sources.{rail} = [{found.group(1)}]")
+    path = WORK / "one_bump.toml"
+    path.write_text("[power]\n" + "\n".join(kept) + "\n")
+    return ["make", "-s", "ir_spread", f"IR_SPREAD_ARGS=--bumps {path} --build {WORK / 'ir_spread'}"]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
@@ -321,6 +335,7 @@ CASES = [
 SIGNOFF_CASES = [
     ("flat timing check, ring port delays counted from a partition register", flat_reference_in_partition),
     ("hand-off read-back, the top's SS Liberty cut off halfway", handoff_truncated_liberty),
+    ("IR with the partitions' current spread, one bump a rail", ir_spread_one_bump),
 ]
 
 

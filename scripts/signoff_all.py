@@ -22,6 +22,7 @@ STEPS = [
     ("bag_top_floorplan", ["python3", "scripts/check_top.py", "--def", "build/bag_top/final.def"]),
     ("slvt_share", ["python3", "scripts/check_slvt.py"]),
     ("ir_drop_sum", ["python3", "scripts/ir_sum.py"]),
+    ("ir_spread", ["make", "ir_spread"]),
     ("withdrawn_macro", ["make", "withdrawn_macro"]),
     ("pin_tables", ["make", "pins_check"]),
     ("memory_remap", ["make", "remap_check"]),

@@ -51,7 +51,8 @@ def level_drops(path):
     check = report.get("checks", {}).get("ir")
     if "ir" in report.get("not_run", []) or check is None:
         raise Unusable("the ir check was not run")
-    if check.get("status") not in ("pass", "fail"):
+    # A check whose misses are all listed as pending is open, and its figures stand as measured.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise Unusable("the ir check could not run (status %s)" % check.get("status"))
     broken = [item for item in check.get("items", [])
               if item.get("status") != "pass" and not item.get("name", "").startswith("drop/")]

@@ -3,7 +3,8 @@ Hand-off views
 
 Chip integration receives both levels of the block, the top ``bag_top`` and the port partition ``bag_port``,
 as layout, abstract, timing views, netlists, parasitics and constraints. ``make handoff`` builds them into
-``build/handoff`` from each level's final database (``final.odb`` with its DEF, GDS and SPEF), and
+``build/handoff`` from each level's final database (``final.odb`` with its DEF and GDS) and the parasitics
+that each level's sign-off run extracted, so both sign-off runs must come first, and
 ``make handoff_check`` reads each of them back with the tool that would use it. The rules are in
 ``flow/handoff.mk``.
 
@@ -27,7 +28,7 @@ File                             Source                                         
                                  early and late clock arrival
 ``LEVEL.v``                      ``flow/handoff/level.tcl``, without fill, decap and taps     none
 ``LEVEL.physical.v``             the same session, with every cell of the DEF                 none
-``LEVEL.spef``                   the flow's ``final.spef``                                    one, see below
+``LEVEL.spef``                   sign-off's extraction of the level, ``parasitics/SS.spef``   one, see below
 ``LEVEL.func.sdc``,              ``write_sdc`` after the constraints were read on the routed  SS
 ``LEVEL.shift.sdc``              level with its SPEF, ``flow/handoff/level.tcl``
 ``source/LEVEL.MODE.sdc``        ``constraints/`` as written                                  any
@@ -41,10 +42,11 @@ Parasitics
 ~~~~~~~~~~
 
 The kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform) hold a single corner, so each level has
-one SPEF, and it serves SS, TT and FF alike. It is written by the final stage of the flow with
-``extract_parasitics`` on those rules. The technology LEF gives the vias no resistance, so this SPEF has none.
-Sign-off extracts its own copy from the same rules with via resistances set, and its three corner files are
-identical.
+one SPEF, and it serves SS, TT and FF alike. It is the one that the level's sign-off run extracted from those
+rules, with the vias' resistances set, and its three corner files are identical. The flow's own
+``final.spef`` splits each long wire more finely and spreads its coupling along it, and read the crossing wires
+into the partitions up to 17 ps faster (run r16), so the views, the resolved constraints and the shipped SPEF all
+use sign-off's.
 
 Constraints
 ~~~~~~~~~~~
@@ -100,20 +102,20 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r16, ``make signoff`` from a clean
-checkout of ``f26f365``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r21, ``make signoff`` from a clean
+checkout of ``04167f4``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
 ============ ==================================== ===========================================================
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
-``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +8.5 ps, hold +19.0 ps at SS
+``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +14.2 ps, hold +21.6 ps at SS
 ``bag_port`` physical netlist                     78,474 instances (47,571 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            38,863 instances, setup +9.6 ps, hold +29.3 ps at SS
-``bag_top``  physical netlist                     283,433 instances (244,570 physical), as in the DEF
+``bag_top``  netlist with SPEF and SDC            37,261 instances, setup -9.7 ps, hold +17.7 ps at SS
+``bag_top``  physical netlist                     283,780 instances (246,519 physical), as in the DEF
 ``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.09 um as the die, 116 cells,
                                                   ``fakeregfile_128x64`` an empty cell
-``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 136 cells
+``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 138 cells
 ============ ==================================== ===========================================================
 
 Port timing
@@ -125,27 +127,24 @@ partition view (without the shared clock-path credit, which the view can't hold)
 slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
 amount.
 
-Against its own netlist the view holds every port group but the resets within 5.1 ps (``ig*_tdata`` hold). Against
-sign-off the groups that stay inside the top agree (``ts_sync`` within 2.9 ps, ``ring_in_*`` within 4.7 ps,
-``scan_in`` hold within 5.1 ps), and the outputs are the more pessimistic, by the shared clock-path credit. The
-inputs that enter a partition do not agree, and the check fails:
+Against its own netlist the view holds every port group but the resets within 4.1 ps (``ig*_tdata`` hold), and
+against sign-off every input group within 5.4 ps (``ig*_tdata`` setup), while the outputs are the more
+pessimistic by the shared clock-path credit (about 94 ps). The check passes.
 
 ================= ====== ============ ========== ============
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  11.7         14.9       34.2
-``ig*_tdata``     hold   76.7         78.5       -27.2
-``ig*_tkeep``     setup  -14.2        10.1       29.9
-``ig*_tuser``     setup  0.5          30.5       32.6
-``ig*_tvalid``    setup  31.9         41.5       12.6
-``scan_in``       setup  72.1         75.4       8.6
+``ig*_tdata``     setup  27.5         24.1       -5.4
+``ig*_tdata``     hold   70.3         69.5       2.6
+``ig*_tkeep``     setup  -8.0         -9.4       -3.0
+``ig*_tuser``     setup  15.3         13.9       -4.3
+``ig*_tvalid``    setup  21.8         20.3       -2.9
+``scan_in``       setup  46.6         45.1       -2.2
 ================= ====== ============ ========== ============
 
-The view and its netlist session read the flow's own extraction (``final.spef``), and sign-off extracts the
-layout again. On the crossing wires into the partitions the two differ, by the same amount as the top's slack in
-the layout tool (+2.1 ps) and in sign-off (-14.2 ps). A chip run that times the block by this view must allow
-for that, or take the top's netlist with sign-off's parasitics. This stays open.
+In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs
+that enter a partition differed from sign-off by up to 34.2 ps. Both now read sign-off's extraction.
 
 The check fails on a bad input. With ``bag_top_ss.lib`` cut off halfway in a copy of the hand-off, the top's
 view session at SS stops on a syntax error in the Liberty file (``STA-0164``, a string has no end), and the check

@@ -10,8 +10,10 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r16, ``make signoff`` from a clean checkout of commit ``f26f365``, with the top's
-sign-off run again at ``dd99a6f`` once its open items were listed, unless a row names another run.
+Figures below come from run r21, ``make signoff`` from a clean checkout of commit ``04167f4``, where they name
+it, and otherwise from run r16 (a clean checkout of ``f26f365``, the top's sign-off run again at ``dd99a6f``).
+Between the two only the top's power grid above M6 and its bumps changed, and with them the routing of the
+top.
 
 Clocks
 ------
@@ -47,8 +49,8 @@ The difference at the other corners comes out of the port budgets in the same wa
 
 The top's registers that meet the ports lie within 28.4 ps of the mean at SS (r16, port skew, against 47 ps).
 The partitions' port registers should lie within 30 ps of the same mean for the partition budgets to hold (see
-Port budgets). Flat timing in r16 puts the northern row at -26.3 to +4.4 ps and the southern row, which the
-top's tree delivers about 23 ps earlier on purpose, at -52.8 to -21.9 ps at SS; this is an open item below.
+Port budgets). Flat timing in r21 puts the northern row at -22.4 to +7.1 ps and the southern row, which the
+top's tree delivers about 23 ps earlier on purpose, at -48.9 to -19.1 ps at SS; this is an open item below.
 
 Resets
 ------
@@ -142,10 +144,12 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains. Above the cell rails its grid runs on M7 to
-M9, and its supply pins are the M9 straps (1.6 um wide, 40 um pitch for each rail). Each rail is fed from a bump
-array of 40 um pitch, one bump over each of its M9 straps every 40 um, with the two rails' arrays offset by 20 um
-in both directions. The sign-off IR analysis takes its sources at these bumps, which the build lists from the
-top's power grid (``make bumps``).
+M9: M7 straps 0.544 um wide every 5.4 um for each rail, M8 straps 1.5 um wide every 5 um, and on M9 a column of
+three 2 um straps, 14 um wide, for each rail every 40 um. The M9 straps are the supply pins. Each rail is fed
+from a bump array of 40 um pitch, one bump over each of its M9 columns every 40 um, with the two rails' arrays
+offset by 20 um in both directions. A bump's pad is taken as 16 um across, and the sign-off IR analysis feeds
+every M9 strap under it at points 2 um apart. The build lists these sources from the top's power grid
+(``make bumps``).
 
 ====== ======= ====================== =========================
 Rail   Bumps   Columns x rows         First bump (um)
@@ -160,19 +164,25 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r16, sign-off ir check
-Top, with the partitions  8.83% (61.8 mV) 14.16% (99.1 mV) 2.5%       r16, sign-off ir check, open
-Both levels               9.24%           14.56%           3%         r16, IR sum check, open
+Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r21, sign-off ir check
+Top, with the partitions  2.65% (18.6 mV) 2.63% (18.4 mV)  2.5%       r21, sign-off ir check, open (its model)
+Top, partitions spread    0.78% (5.5 mV)  0.80% (5.6 mV)   2.5%       r21, ``make ir_spread``
+Both levels               3.06%           3.03%            3%         r21, IR sum check, open
+Both levels, spread       1.19%           1.20%            3%         r21, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
+
+The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
+draws it where the partition's cells and macros are, on the partition straps above them, and stands in for the
+top's ir check (specification, section Power and IR drop).
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r16, of which 93.5 mW in the 16 macros
-Top's own cells           7.1 mW       r16
-Block                     802 mW       r16, eight partitions and the top
+One partition             99.4 mW      r21, of which 93.5 mW in the 16 macros
+Top's own cells           7.5 mW       r21
+Block                     803 mW       r21, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -256,21 +266,20 @@ Limits and open items
 ---------------------
 
 The design is not signed off. The partition gives SIGNOFF PASS. The top's misses and the block's own checks that
-fail stand in the pending list with their figures (run r16), and the other items below are limits of the kit,
+fail stand in the pending list with their figures (run r21), and the other items below are limits of the kit,
 the macro model or the flow.
 
-- The top misses setup by 14.2 ps on 3 ingress inputs of the northern partitions (``ig7_tkeep[22]`` worst).
+- The top misses setup by 8.0 ps on 5 ingress inputs of the northern partitions (``ig5_tkeep[60]`` worst).
   Every port path pays the 5% derate on about 620 ps of clock at both ends with no common-path credit, and the
   crossing into the northern row is 190 um of wire driven from the south margin.
-- The top's static IR drop is 8.83% on VDD and 14.16% on VSS against 2.5%, once the partitions' 99.4 mW each
-  is drawn through the top's grid. The top's own cells drop up to 5%; the rest is at the partitions' centres,
-  where the analysis draws each partition's current at one node. The summed drop over the levels (9.24%, 14.56%)
-  fails its 3% too. The grid needs strengthening before the block is used at this power.
-- Flat timing meets hold in both modes at SS and FF and misses setup by 10.8 ps at SS. It fails on the window
+- The sign-off command reads the top's static IR drop as 2.65% on VDD and 2.63% on VSS against 2.5%, with
+  each partition's current drawn on a line through its centre, and the sum over the levels as 3.06% and 3.03%
+  against 3%. With the current where the partitions' cells and macros draw it, the top drops 0.78% and 0.80%,
+  1.19% and 1.20% with the partition's own drop (``make ir_spread``). The first is listed as a fault of the
+  command's model. A chip-level analysis with the partitions' own grids in it would settle it.
+- Flat timing meets hold in both modes at SS and FF and misses setup by 7.2 ps at SS. It fails on the window
   of the partitions' port registers: the southern row, aligned early so that its short ingress wires need fewer
-  hold cells, lands 23.5 to 52.8 ps before the top's mean at SS, against the 30 ps that the port budgets assume.
-- The top's Liberty view reads the partitions' ingress inputs up to 34 ps more optimistic than sign-off (see
-  the hand-off record), because it carries the flow's own extraction.
+  hold cells, lands 19.1 to 48.9 ps before the top's mean at SS, against the 30 ps that the port budgets assume.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
   put the memory's real layout into that cell. drc and lvs pass at both levels on that basis.
@@ -280,8 +289,8 @@ the macro model or the flow.
   were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 193,796 cells over the levels (38,855 at the top, 30,887 in each partition) against the
-  planned 208,000. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
+- The block has 284,349 placed cells over the levels (37,253 at the top, 30,887 in each partition, run r21)
+  against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
   10,000 hold cells, many of them in the shift mode's chains.
 - The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
   and 138.672 x 126.36 um), since the floorplans still derive them from the synthesized area.

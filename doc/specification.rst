@@ -311,10 +311,20 @@ The analysis is therefore the more pessimistic one, and no macro power is set in
 draws 99.4 mW in all and drops 0.41% (run r16).
 
 The block draws 802 mW at the workload, 795 mW of it in the eight partitions, and all of it through the top's
-grid. The top drops 8.83% on VDD and 14.16% on VSS (run r16): up to 5% at its own cells, and the rest where
-the analysis draws each partition's current at one node of one of its M6 straps at its centre. The grid, M7 straps every 10.8 um, M8
-every 20 um and M9 every 40 um for each rail, is too weak for that current. Twice as many M8 and M9 straps
-brought VSS to 6.87% and left VDD at 8.73% (run r17), so the grid stays an open item.
+grid. Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as routing
+and the deck allow: M7 straps every 5.4 um for each rail, M8 straps 1.5 um wide every 5 um, and a column of
+three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On the
+earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on VSS
+(run r16).
+
+The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, all on
+the line through the partition's centre, so the whole 142 mA enters the top's grid through the M7 straps
+beside that line. There the top reads about 2.65% (run r18). The partition draws 94% of its current across
+its macro block of about 90 x 67 um and the rest over its cells, through its own M5 and M6 straps. The
+project's own check (``make ir_spread``) puts each partition cell's and macro's power on the partition straps
+above it and solves the same grid with the same bumps. It reads 0.78% on VDD and 0.80% on VSS, and 1.19%
+and 1.20% with the partition's own drop (run r18). The top's ir rows stay open as a fault of the command's
+model, and this check stands in for them.
 
 Timing budget
 -------------

@@ -91,4 +91,45 @@ ships. Rebuilt on r16's layout, the view lay within 6.9 ps of sign-off (hold at 
 Closing run (r21)
 -----------------
 
-r21 is ``make signoff`` from a clean checkout of the commit that the README names.
+r21 is ``make signoff`` from a clean checkout of ``04167f4``. It rebuilt both levels, the top to the same
+figures as r18, and took 130 minutes while other jobs shared the machine.
+
+============================ ========================================================================
+Step                         Result
+============================ ========================================================================
+Partition sign-off           SIGNOFF PASS (28 passed), setup +14.1 ps, hold +6.7 ps, IR 0.41%
+Top sign-off                 SIGNOFF OPEN (27 passed; open: slack, ir), setup -8.0 ps on 5 endpoints,
+                             hold +3.0 ps, IR 2.65% VDD and 2.63% VSS in the command's model; drc,
+                             lvs and levels pass
+Flat timing                  fail: setup -7.2 ps at func SS, hold met (+3.0 ps at FF); port registers
+                             -48.9 to +7.1 ps against the top's mean at SS
+IR with the partitions       pass: 0.78% VDD, 0.80% VSS; 1.19% and 1.20% with the partition
+spread (``ir_spread``)
+IR sum over the levels       stopped without a figure: it took the open ir check as one that could not
+                             run; after that was mended (``7e9990c``), it read r21's reports as 3.06%
+                             and 3.03% against 3%, and fails
+Pin tables                   fail: the committed top table had the earlier grid's M9 straps;
+                             regenerated from r21 (``98f9a8f``), then pass
+Hand-off views and read-back pass; the top's view within 5.4 ps of sign-off and 4.1 ps of its netlist
+Scan shift (53 chains),      pass
+four-state, floorplans,
+SLVT, withdrawn macro,
+memory remap
+Bad-input cases after        pass (3 of 3), the new one feeding ``ir_spread`` one bump a rail (442%)
+sign-off
+============================ ========================================================================
+
+The sign-off report's own lines for the top::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.007955 ns (at least 0), ig5_tkeep[60] to u_port5/ig_tkeep[60];
+            5 of 13704 endpoints miss, by 0.01558 ns in all
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.6513 % (at most 2.5), 18.6 mV at u_port2 (288.765, 80.804)
+            fail drop/VSS: 2.6286 % (at most 2.5), 18.4 mV at u_port5 (438.075, 247.01)
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN bag_top (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Not run: ``signoff run --release``, since the top is not signed off, and a second clean run after the two
+mended own checks, which changed no design file.

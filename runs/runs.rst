@@ -35,6 +35,8 @@ r18   7fb6707  bag_top       slack only     -8.0      -15.6      +3.0        not
 r19   n/a      bag_top       power grid     n/a       n/a        n/a         n/a         n/a    n/a
 r19b  n/a      bag_top       slack only     -12.6     -45.3      not read    not read    0      n/a
 r20   n/a      bag_top       route          -28.9     n/a        n/a         not read    0      n/a
+r21   04167f4  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
+r21   04167f4  bag_top       sign-off       -8.0      -15.6      +3.0        not read    0      4,728 (66.5%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -45,7 +47,8 @@ the layout tool's at global route otherwise. r13 to r15 ran on working copies be
 r18 to r21 have one record, "r18 to r21: the top's grid, the crossing spacing and the hand-off views". r18
 is the top with the grid of ``de26b7a``, built again unchanged at ``7fb6707``; r19 the trials of the grid on
 its own, r19b the same grid with M7 as before, and r20 a trial of wider crossing spacing, none of them
-committed. r20's figure is the layout tool's own after its routed repair.
+committed. r20's figure is the layout tool's own after its routed repair. r21 is ``make signoff`` from a clean
+checkout.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

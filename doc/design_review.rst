@@ -109,4 +109,5 @@ follows. The sign-off command draws each partition's current on a line of nodes 
 there the top reads 2.65% on VDD and 2.63% on VSS. Drawn where the partition's cells and macros draw it, the
 same grid drops 0.78% and 0.80%, and 1.19% and 1.20% with the partition's own drop (``make ir_spread``). The
 top's IR rows are listed as a fault of the command, and that check stands in for them. F8's three northern
-misses became five of 8.0 ps.
+misses became five of 8.0 ps. F7 stays open: flat timing meets hold, misses setup by 7.2 ps, and puts the
+southern row's port registers up to 48.9 ps before the top's mean.

@@ -66,8 +66,14 @@ proc scene_slacks {} {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin 4
 set before [scene_slacks]
+
+# level's own step ahead of the round
+if {$::env(ECO_PRE) ne ""} {
+  source $::env(ECO_PRE)
+}
+
 set misses 0
-dict for {scene checks} $before {
+dict for {scene checks} [scene_slacks] {
   dict for {check slack} $checks {
     if {$slack < ($check eq "max" ? $setup_margin : 0)} { incr misses }
   }

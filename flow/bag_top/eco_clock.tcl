@@ -1,0 +1,193 @@
+# bag_top: partition clocks on extracted wires, ahead of the ECO round
+
+# Detailed routing leaves the partitions' port registers later or earlier than the alignment on global
+# routes aimed at, and not by the same amount in both halves of the branch: in run r21 the eastern half
+# landed 13 ps before the western, and the southern row stood up to 48.9 ps before the top's mean. Here
+# each half's delay cells, the buffers that the alignments put on its arm, are sized again on extracted
+# wires until the half's port registers straddle the top's mean. The cells keep their place, so only
+# their own nets are routed again.
+#
+# This session times the partitions by their views, whose clock tree path reads about 40 ps more
+# insertion than the partitions' netlists give (run r21). A flat session of the same layout, as the flat
+# timing check runs it, measures each half before and after, and the aim here is shifted by the
+# difference between the two readings.
+source [file dirname [info script]]/clock_offset.tcl
+
+# flat session on this layout, with the partitions' netlists; offsets of the partitions' mean port registers
+proc flat_offsets {name} {
+  global build
+  set folder $build/eco_clock/$name
+  file mkdir $folder
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $folder/bag_top.v
+  write_spef $folder/bag_top.spef
+  set input [open $::env(BAG_PORT_VIEWS)/final.v]
+  set output [open $build/eco_clock/bag_port.v w]
+  while {[gets $input line] >= 0} {
+    if {![string match " TAPCELL_*" $line]} { puts $output $line }
+  }
+  close $input
+  close $output
+  array set ::env [list FLAT_CORNER SS FLAT_REPORTS $folder FLAT_THREADS $::env(ECO_THREADS) FLAT_TOP bag_top \
+    FLAT_INSTANCES "u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7" \
+    FLAT_TOP_NETLIST $folder/bag_top.v FLAT_TOP_SPEF $folder/bag_top.spef \
+    FLAT_PORT_NETLIST $build/eco_clock/bag_port.v FLAT_PORT_SPEF $::env(BAG_PORT_VIEWS)/final.spef \
+    FLAT_SDC $::env(ECO_SDC)]
+  exec {*}$::env(ECO_FLAT_TIMER) scripts/flat_timing.tcl > $folder/session.log 2>@1
+  set channel [open $folder/session.log]
+  set text [read $channel]
+  close $channel
+  set offsets {}
+  for {set port 0} {$port < 8} {incr port} {
+    if {![regexp "flat clock u_port$port registers \\d+ untraced \\d+ insertion \\S+ delivered \\S+ offset (\\S+) earliest (\\S+) latest (\\S+)" \
+        $text -> offset earliest latest]} {
+      error "eco: the flat session gave no clock offset of u_port$port; see $folder/session.log"
+    }
+    lappend offsets [list $offset $earliest $latest]
+  }
+  return $offsets
+}
+
+proc top_mean {corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![catch {clock_arrival [$inst getName]/CLK $corner clk_core} time]} { lappend arrivals $time }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# mean port register of each partition of a half, against the top's mean
+proc half_offsets {half corner mean} {
+  if {![info exists ::view_insertion($corner)]} {
+    set ::view_insertion($corner) [view_insertion $corner]
+  }
+  set insertion $::view_insertion($corner)
+  set offsets {}
+  foreach port [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]] {
+    lappend offsets [expr {[clock_arrival u_port$port/clk_core $corner clk_core] + $insertion - $mean}]
+  }
+  return $offsets
+}
+
+proc midrange {offsets} {
+  set sorted [lsort -real $offsets]
+  expr {([lindex $sorted 0] + [lindex $sorted end]) / 2.0}
+}
+
+# delay cells between the feed and the arm's first repeater
+proc arm_delay_cells {half} {
+  set cells {}
+  set pin [get_pins partition_clock_arm${half}1/A]
+  while 1 {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set inst [get_cells -of_objects $driver]
+    if {![string match clock_*_arm${half}_* [get_full_name $inst]]} break
+    set cells [linsert $cells 0 [get_full_name $inst]]
+    set pin [get_pins [get_full_name $inst]/A]
+  }
+  return $cells
+}
+
+# every choice of masters for the given cells
+proc master_choices {cells masters} {
+  if {[llength $cells] == 0} { return [list {}] }
+  set choices {}
+  foreach rest [master_choices [lrange $cells 1 end] $masters] {
+    foreach master $masters {
+      lappend choices [linsert $rest 0 $master]
+    }
+  }
+  return $choices
+}
+
+set clock_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L}
+set clock_report [open $build/eco_clock.txt w]
+
+# aim of each half
+# The half's window, from its earliest to its latest port register in the flat session, is centred on
+# the top's mean.
+set flat_before [flat_offsets before]
+set mean(ss) [top_mean ss]
+foreach half {0 1} {
+  set window [lrange $flat_before [expr {4 * $half}] [expr {4 * $half + 3}]]
+  set window_middle [expr {([tcl::mathfunc::min {*}[lmap row $window { lindex $row 1 }]] + \
+    [tcl::mathfunc::max {*}[lmap row $window { lindex $row 2 }]]) / 2.0}]
+  set session_before($half) [midrange [half_offsets $half ss $mean(ss)]]
+  set clock_aim($half) [expr {$session_before($half) - $window_middle}]
+  puts "eco: half $half, flat window middle [format %.1f $window_middle] ps, aim [format %.1f $clock_aim($half)] ps in this session"
+}
+
+# sizing of each half's delay cells at SS
+set changed {}
+foreach half {0 1} {
+  set cells [lrange [arm_delay_cells $half] end-2 end]
+  if {[llength $cells] == 0} {
+    error "eco: the arm of half $half has no delay cell to size"
+  }
+  set original [lmap cell $cells { [[ord::get_db_block] findInst $cell] getMaster }]
+  set original [lmap master $original { $master getName }]
+  set best ""
+  foreach choice [master_choices $cells $clock_masters] {
+    foreach cell $cells master $choice {
+      replace_cell $cell $master
+    }
+    set error [expr {abs([midrange [half_offsets $half ss $mean(ss)]] - $clock_aim($half))}]
+    set changes [llength [lmap master $choice old $original { if {$master eq $old} continue; set master }]]
+    set score [expr {$error + 0.5 * $changes}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $choice]
+    }
+  }
+  puts "eco: half $half, [llength [master_choices $cells $clock_masters]] choices, best [lindex $best 1] ([format %.1f [lindex $best 0]])"
+  foreach cell $cells master [lindex $best 1] old $original {
+    replace_cell $cell $master
+    if {$master ne $old} {
+      lappend changed $cell
+      puts $clock_report "$cell: $old to $master"
+    }
+  }
+}
+
+# route the sized cells' nets again
+if {[llength $changed] > 0} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_clock_drc.rpt -verbose 0
+  set channel [open $build/eco_clock_drc.rpt]
+  puts $clock_report "router violations after sizing: [regexp -all {violation type} [read $channel]]"
+  close $channel
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+
+# flat window after sizing
+set flat_after [flat_offsets after]
+puts $clock_report "partition port registers against the top's mean in the flat session at SS, ps"
+puts $clock_report [format "%-9s %24s %24s" partition "before: mean (range)" "after: mean (range)"]
+for {set port 0} {$port < 8} {incr port} {
+  lassign [lindex $flat_before $port] offset earliest latest
+  set before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]
+  lassign [lindex $flat_after $port] offset earliest latest
+  puts $clock_report [format "%-9s %24s %24s" u_port$port $before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]]
+}
+close $clock_report

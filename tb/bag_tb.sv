@@ -1830,7 +1830,7 @@ module bag_tb;
     packet_t packet;
 
     // Every port drains every destination once per rotation, at its own payload and minimum. A payload
-    // of at most R - 3 leaves room for three one-word bursts and a packet of the whole payload.
+    // of at most R - 3 leaves room for the first two bursts below and a packet of the whole payload.
     set_timing(8, WINDOW_MIN, NUM_DEST);
     write_rotation(NUM_DEST, '1, NUM_DEST);
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1840,14 +1840,16 @@ module bag_tb;
     start_timer(4, 1'b1);
 
     // One good word and a bad packet that claims the whole payload, four times to every destination.
-    // Each bad packet closes the burst of one word before it and is then released, so the queue reaches
-    // three, the fourth waits for the queue, and the slots pop the queue with no push beside them.
+    // Each bad packet closes the burst before it and is then released, so the queue reaches three, the
+    // fourth waits for the queue, and the slots pop the queue with no push beside them. The second burst
+    // holds two one-word packets, so that a queue entry taken from the wrong place shows in the header.
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int step = 0; step < NUM_DEST; step++) begin
         int dest;
         dest = (port + step) % NUM_DEST;
         for (int round = 0; round < 4; round++) begin
           send_good(port, dest, 64 - random_range(0, 63));
+          if (round == 1) send_good(port, dest, 64 - random_range(0, 63));
           packet = make_packet(dest, 64 * model.payload[port] - random_range(0, 63));
           packet.beats = 2;
           send_packet(port, packet);

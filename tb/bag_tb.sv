@@ -1884,6 +1884,18 @@ module bag_tb;
     wait_drained(40000);
     generator_alternate = 1'b0;
 
+    // One-word packets up to the payload to each destination, sent just after its slot, so that one
+    // open burst counts up to 22 packets before its next announce seals it
+    for (int entry = 0; entry < NUM_DEST; entry++) begin
+      wait_slot_cycle(model.guard_cycles + 4, entry);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int count = 0; count < model.payload[port]; count++) begin
+          send_good(port, (port + entry) % NUM_DEST, 64 - random_range(0, 63));
+        end
+      end
+    end
+    wait_drained(20000);
+
     for (int port = 0; port < NUM_PORTS; port++) begin
       $display("port %0d: %0d stalls, region use up to %0d", port, model.stall_cycles[port], model.max_used[port]);
       if (model.stall_cycles[port] == 0) fail($sformatf("port %0d never waited for room", port));

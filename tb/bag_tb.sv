@@ -1896,6 +1896,42 @@ module bag_tb;
     end
     wait_drained(20000);
 
+    // Every region filled to its last word from a chosen oldest word, 3 (NUM_DEST p + d) mod R, so that
+    // each word of a region is the oldest of three or four regions. The tails are moved there first.
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int dest = 0; dest < NUM_DEST; dest++) begin
+        int move;
+        move = (3 * (NUM_DEST * port + dest) - model.tail[port][dest] + R) % R;
+        while (move > 0) begin
+          int words;
+          words = (move > model.payload[port]) ? model.payload[port] : move;
+          send_good(port, dest, 64 * words - random_range(0, 63));
+          move -= words;
+        end
+      end
+    end
+    wait_drained(20000);
+
+    // Each fill starts after its destination's slot and alternates two-word and one-word packets, so
+    // that neighbouring words carry different tags. The oversize packet behind it is dropped while the
+    // region is full, and its second beat is addressed to the word after the tail, which holds data.
+    for (int entry = 0; entry < NUM_DEST; entry++) begin
+      wait_slot_cycle(model.guard_cycles + 4, entry);
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        int dest;
+        dest = (port + entry) % NUM_DEST;
+        for (int count = 0; count < R / 3; count++) begin
+          send_good(port, dest, 128 - random_range(0, 63));
+          send_good(port, dest, 64 - random_range(0, 63));
+        end
+        for (int count = 3 * (R / 3); count < R; count++) send_good(port, dest, 64 - random_range(0, 63));
+        packet = make_packet(dest, 64 * (model.payload[port] + 1));
+        packet.beats = 2;
+        send_packet(port, packet);
+      end
+    end
+    wait_drained(20000);
+
     for (int port = 0; port < NUM_PORTS; port++) begin
       $display("port %0d: %0d stalls, region use up to %0d", port, model.stall_cycles[port], model.max_used[port]);
       if (model.stall_cycles[port] == 0) fail($sformatf("port %0d never waited for room", port));

@@ -1657,6 +1657,7 @@ module bag_tb;
       if (port % 3 == 0) register_read(UNIT_TOP, (port % 2 == 0 ? TOP_REG_PAD_WORDS : TOP_REG_EARLY_CLOSES) + 16'(port));
     end
     register_read(UNIT_TOP, schedule_address(63, 7));
+    for (int entry = 1; entry < SCHEDULE_ENTRIES; entry += 8) register_read(UNIT_TOP, schedule_address(entry, 0));
 
     // writes inside and at the edges of each range
     register_write(4'd2, PORT_REG_PAYLOAD, 32'(PAYLOAD_MIN));

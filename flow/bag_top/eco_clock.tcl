@@ -4,19 +4,19 @@
 # routes aimed at, and not by the same amount in both halves of the branch: in run r21 the eastern half
 # landed 13 ps before the western, and the southern row stood up to 48.9 ps before the top's mean. Here
 # each half's delay cells, the buffers that the alignments put on its arm, are sized again on extracted
-# wires until the half's port registers straddle the top's mean. The cells keep their place, so only
-# their own nets are routed again.
+# wires until the half's port registers straddle the top's mean at SS and FF alike. The cells keep their
+# place, so only their own nets are routed again.
 #
 # This session times the partitions by their views, whose clock tree path reads about 40 ps more
-# insertion than the partitions' netlists give (run r21). A flat session of the same layout, as the flat
-# timing check runs it, measures each half before and after, and the aim here is shifted by the
-# difference between the two readings.
+# insertion than the partitions' netlists give (run r21). So a flat session of the same layout, as the
+# flat timing check runs it, measures each half's window before and after, and the sizing here only
+# predicts how far each choice moves it.
 source [file dirname [info script]]/clock_offset.tcl
 
 # flat session on this layout, with the partitions' netlists; offsets of the partitions' mean port registers
-proc flat_offsets {name} {
+proc flat_offsets {name corner} {
   global build
-  set folder $build/eco_clock/$name
+  set folder $build/eco_clock/$name.$corner
   file mkdir $folder
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $folder/bag_top.v
   write_spef $folder/bag_top.spef
@@ -27,7 +27,7 @@ proc flat_offsets {name} {
   }
   close $input
   close $output
-  array set ::env [list FLAT_CORNER SS FLAT_REPORTS $folder FLAT_THREADS $::env(ECO_THREADS) FLAT_TOP bag_top \
+  array set ::env [list FLAT_CORNER $corner FLAT_REPORTS $folder FLAT_THREADS $::env(ECO_THREADS) FLAT_TOP bag_top \
     FLAT_INSTANCES "u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7" \
     FLAT_TOP_NETLIST $folder/bag_top.v FLAT_TOP_SPEF $folder/bag_top.spef \
     FLAT_PORT_NETLIST $build/eco_clock/bag_port.v FLAT_PORT_SPEF $::env(BAG_PORT_VIEWS)/final.spef \
@@ -74,6 +74,12 @@ proc midrange {offsets} {
   expr {([lindex $sorted 0] + [lindex $sorted end]) / 2.0}
 }
 
+# earliest and latest port register of a half in a flat session
+proc window {offsets half} {
+  set rows [lrange $offsets [expr {4 * $half}] [expr {4 * $half + 3}]]
+  list [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]] [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]]
+}
+
 # delay cells between the feed and the arm's first repeater
 proc arm_delay_cells {half} {
   set cells {}
@@ -104,21 +110,17 @@ set clock_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_
   HB2xp67_ASAP7_75t_L}
 set clock_report [open $build/eco_clock.txt w]
 
-# aim of each half
-# The half's window, from its earliest to its latest port register in the flat session, is centred on
-# the top's mean.
-set flat_before [flat_offsets before]
-set mean(ss) [top_mean ss]
-foreach half {0 1} {
-  set window [lrange $flat_before [expr {4 * $half}] [expr {4 * $half + 3}]]
-  set window_middle [expr {([tcl::mathfunc::min {*}[lmap row $window { lindex $row 1 }]] + \
-    [tcl::mathfunc::max {*}[lmap row $window { lindex $row 2 }]]) / 2.0}]
-  set session_before($half) [midrange [half_offsets $half ss $mean(ss)]]
-  set clock_aim($half) [expr {$session_before($half) - $window_middle}]
-  puts "eco: half $half, flat window middle [format %.1f $window_middle] ps, aim [format %.1f $clock_aim($half)] ps in this session"
+# flat windows before sizing
+foreach corner {SS FF} {
+  set flat_before($corner) [flat_offsets before $corner]
+}
+foreach corner {ss ff} {
+  set mean($corner) [top_mean $corner]
 }
 
-# sizing of each half's delay cells at SS
+# sizing of each half's delay cells
+# Each choice moves the half's window at SS and FF by as much as it moves the half's clock pins here. The
+# choice with the smallest worst edge at either corner is taken, and each cell changed costs 0.5 ps.
 set changed {}
 foreach half {0 1} {
   set cells [lrange [arm_delay_cells $half] end-2 end]
@@ -127,24 +129,34 @@ foreach half {0 1} {
   }
   set original [lmap cell $cells { [[ord::get_db_block] findInst $cell] getMaster }]
   set original [lmap master $original { $master getName }]
+  foreach corner {ss ff} {
+    set start($corner) [midrange [half_offsets $half $corner $mean($corner)]]
+  }
+  lassign [window $flat_before(SS) $half] ss_earliest ss_latest
+  lassign [window $flat_before(FF) $half] ff_earliest ff_latest
   set best ""
   foreach choice [master_choices $cells $clock_masters] {
     foreach cell $cells master $choice {
       replace_cell $cell $master
     }
-    set error [expr {abs([midrange [half_offsets $half ss $mean(ss)]] - $clock_aim($half))}]
+    set ss_shift [expr {[midrange [half_offsets $half ss $mean(ss)]] - $start(ss)}]
+    set ff_shift [expr {[midrange [half_offsets $half ff $mean(ff)]] - $start(ff)}]
+    set edge [tcl::mathfunc::max [expr {$ss_latest + $ss_shift}] [expr {-$ss_earliest - $ss_shift}] \
+      [expr {$ff_latest + $ff_shift}] [expr {-$ff_earliest - $ff_shift}]]
     set changes [llength [lmap master $choice old $original { if {$master eq $old} continue; set master }]]
-    set score [expr {$error + 0.5 * $changes}]
+    set score [expr {$edge + 0.5 * $changes}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $choice]
+      set best [list $score $choice $edge $ss_shift $ff_shift]
     }
   }
-  puts "eco: half $half, [llength [master_choices $cells $clock_masters]] choices, best [lindex $best 1] ([format %.1f [lindex $best 0]])"
-  foreach cell $cells master [lindex $best 1] old $original {
+  lassign $best score choice edge ss_shift ff_shift
+  puts $clock_report [format "half %d: window at SS %.1f to %.1f ps, at FF %.1f to %.1f ps; sizing moves it %.1f ps at SS and %.1f ps at FF, worst edge %.1f ps" \
+    $half $ss_earliest $ss_latest $ff_earliest $ff_latest $ss_shift $ff_shift $edge]
+  foreach cell $cells master $choice old $original {
     replace_cell $cell $master
     if {$master ne $old} {
       lappend changed $cell
-      puts $clock_report "$cell: $old to $master"
+      puts $clock_report "  $cell: $old to $master"
     }
   }
 }
@@ -180,14 +192,16 @@ if {[llength $changed] > 0} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 
-# flat window after sizing
-set flat_after [flat_offsets after]
-puts $clock_report "partition port registers against the top's mean in the flat session at SS, ps"
-puts $clock_report [format "%-9s %24s %24s" partition "before: mean (range)" "after: mean (range)"]
-for {set port 0} {$port < 8} {incr port} {
-  lassign [lindex $flat_before $port] offset earliest latest
-  set before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]
-  lassign [lindex $flat_after $port] offset earliest latest
-  puts $clock_report [format "%-9s %24s %24s" u_port$port $before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]]
+# flat windows after sizing
+foreach corner {SS FF} {
+  set flat_after [flat_offsets after $corner]
+  puts $clock_report "\npartition port registers against the top's mean in the flat session at $corner, ps"
+  puts $clock_report [format "%-9s %24s %24s" partition "before: mean (range)" "after: mean (range)"]
+  for {set port 0} {$port < 8} {incr port} {
+    lassign [lindex $flat_before($corner) $port] offset earliest latest
+    set before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]
+    lassign [lindex $flat_after $port] offset earliest latest
+    puts $clock_report [format "%-9s %24s %24s" u_port$port $before_text [format "%.1f (%.1f to %.1f)" $offset $earliest $latest]]
+  }
 }
 close $clock_report

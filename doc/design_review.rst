@@ -76,8 +76,9 @@ F2    serious  IR figures count the macro's Liberty power, which    The analysis
                3.5 mW per macro                                     mW, so it is the more pessimistic; stated in     current, r11
                                                                     the specification, section Power and IR drop
 F3    serious  The H-tree's halves differed by 42 ps, so port       The top's register tree hangs on the H-tree's    top clock tree report, r10 and
-               registers of columns 0 and 1 landed up to 41.6 ps    middle through a buffer of its own; the eight    r11; flat timing
-               after the top's mean                                 pins now lie within 2 ps
+               registers of columns 0 and 1 landed up to 41.6 ps    middle through a buffer of its own; the eight    r11; flat timing, r22
+               after the top's mean                                 pins now lie within 2 ps; the ECO stage sizes
+                                                                    each half's arm on the routed top
 F4    serious  ``scan_out[51]`` missed its functional budget by     Each column's partition scan pins sit beside     top floorplan check; top
                7.7 ps, 500 um from its partition                    the column (south and north edges, column 0      sign-off slack, r11
                                                                     west); pin plan in the specification
@@ -111,3 +112,11 @@ same grid drops 0.78% and 0.80%, and 1.19% and 1.20% with the partition's own dr
 top's IR rows are listed as a fault of the command, and that check stands in for them. F8's three northern
 misses became five of 8.0 ps. F7 stays open: flat timing meets hold, misses setup by 7.2 ps, and puts the
 southern row's port registers up to 48.9 ps before the top's mean.
+
+In run r22 (``make signoff`` from a clean checkout) F3, F7 and F8 are closed. After routing, the western half
+of the H-tree carried more wire capacitance than the eastern, and the partitions' views read about 40 ps more
+clock insertion than their netlists, so the alignment on global routes missed by up to 20 ps. The top's ECO
+stage now sizes the delay cells on each half's arm against flat sessions of the routed top at SS and FF. Flat
+timing then passes in both modes at both corners, with the port registers at -27.6 to +18.0 ps of the top's
+mean at SS and -26.7 to +6.8 ps at FF, which also closes S5. Sign-off meets setup by 6.1 ps, the northern
+ingress inputs included. F2 stands as in r21.

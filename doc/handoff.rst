@@ -102,8 +102,8 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r21, ``make signoff`` from a clean
-checkout of ``04167f4``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r22, ``make signoff`` from a clean
+checkout of ``250a006``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
@@ -111,8 +111,8 @@ Level        Read back                            Result
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
 ``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +14.2 ps, hold +21.6 ps at SS
 ``bag_port`` physical netlist                     78,474 instances (47,571 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            37,261 instances, setup -9.7 ps, hold +17.7 ps at SS
-``bag_top``  physical netlist                     283,780 instances (246,519 physical), as in the DEF
+``bag_top``  netlist with SPEF and SDC            37,113 instances, setup +4.4 ps, hold +17.7 ps at SS
+``bag_top``  physical netlist                     283,680 instances (246,567 physical), as in the DEF
 ``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.09 um as the die, 116 cells,
                                                   ``fakeregfile_128x64`` an empty cell
 ``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 138 cells
@@ -135,12 +135,12 @@ pessimistic by the shared clock-path credit (about 94 ps). The check passes.
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  27.5         24.1       -5.4
-``ig*_tdata``     hold   70.3         69.5       2.6
-``ig*_tkeep``     setup  -8.0         -9.4       -3.0
-``ig*_tuser``     setup  15.3         13.9       -4.3
-``ig*_tvalid``    setup  21.8         20.3       -2.9
-``scan_in``       setup  46.6         45.1       -2.2
+``ig*_tdata``     setup  30.8         29.6       -5.4
+``ig*_tdata``     hold   55.1         54.4       2.6
+``ig*_tkeep``     setup  6.1          4.5        -3.0
+``ig*_tuser``     setup  27.3         25.4       -4.3
+``ig*_tvalid``    setup  35.8         34.0       -2.9
+``scan_in``       setup  66.8         65.3       -2.1
 ================= ====== ============ ========== ============
 
 In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs

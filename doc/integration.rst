@@ -10,7 +10,7 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r21, ``make signoff`` from a clean checkout of commit ``04167f4``, where they name
+Figures below come from run r22, ``make signoff`` from a clean checkout of commit ``250a006``, where they name
 it, and otherwise from run r16 (a clean checkout of ``f26f365``, the top's sign-off run again at ``dd99a6f``).
 Between the two only the top's power grid above M6 and its bumps changed, and with them the routing of the
 top.
@@ -49,8 +49,9 @@ The difference at the other corners comes out of the port budgets in the same wa
 
 The top's registers that meet the ports lie within 28.4 ps of the mean at SS (r16, port skew, against 47 ps).
 The partitions' port registers should lie within 30 ps of the same mean for the partition budgets to hold (see
-Port budgets). Flat timing in r21 puts the northern row at -22.4 to +7.1 ps and the southern row, which the
-top's tree delivers about 23 ps earlier on purpose, at -48.9 to -19.1 ps at SS; this is an open item below.
+Port budgets). Flat timing in r22 puts the northern row at -1.7 to +18.0 ps and the southern row, which the
+top's tree delivers about 26 ps earlier on purpose, at -27.6 to -8.3 ps at SS (-26.7 to +6.8 ps over both rows
+at FF).
 
 Resets
 ------
@@ -164,11 +165,11 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r21, sign-off ir check
-Top, with the partitions  2.65% (18.6 mV) 2.63% (18.4 mV)  2.5%       r21, sign-off ir check, open (its model)
-Top, partitions spread    0.78% (5.5 mV)  0.80% (5.6 mV)   2.5%       r21, ``make ir_spread``
-Both levels               3.06%           3.03%            3%         r21, IR sum check, open
-Both levels, spread       1.19%           1.20%            3%         r21, ``make ir_spread``
+Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r22, sign-off ir check
+Top, with the partitions  2.65% (18.6 mV) 2.63% (18.4 mV)  2.5%       r22, sign-off ir check, open (its model)
+Top, partitions spread    0.78% (5.5 mV)  0.80% (5.6 mV)   2.5%       r22, ``make ir_spread``
+Both levels               3.06%           3.03%            3%         r22, IR sum check, open
+Both levels, spread       1.19%           1.20%            3%         r22, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
 
 The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
@@ -180,9 +181,9 @@ Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port,
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r21, of which 93.5 mW in the 16 macros
-Top's own cells           7.5 mW       r21
-Block                     803 mW       r21, eight partitions and the top
+One partition             99.4 mW      r22, of which 93.5 mW in the 16 macros
+Top's own cells           7.4 mW       r22
+Block                     803 mW       r22, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -266,20 +267,18 @@ Limits and open items
 ---------------------
 
 The design is not signed off. The partition gives SIGNOFF PASS. The top's misses and the block's own checks that
-fail stand in the pending list with their figures (run r21), and the other items below are limits of the kit,
+fail stand in the pending list with their figures (run r22), and the other items below are limits of the kit,
 the macro model or the flow.
 
-- The top misses setup by 8.0 ps on 5 ingress inputs of the northern partitions (``ig5_tkeep[60]`` worst).
-  Every port path pays the 5% derate on about 620 ps of clock at both ends with no common-path credit, and the
-  crossing into the northern row is 190 um of wire driven from the south margin.
 - The sign-off command reads the top's static IR drop as 2.65% on VDD and 2.63% on VSS against 2.5%, with
   each partition's current drawn on a line through its centre, and the sum over the levels as 3.06% and 3.03%
   against 3%. With the current where the partitions' cells and macros draw it, the top drops 0.78% and 0.80%,
   1.19% and 1.20% with the partition's own drop (``make ir_spread``). The first is listed as a fault of the
-  command's model. A chip-level analysis with the partitions' own grids in it would settle it.
-- Flat timing meets hold in both modes at SS and FF and misses setup by 7.2 ps at SS. It fails on the window
-  of the partitions' port registers: the southern row, aligned early so that its short ingress wires need fewer
-  hold cells, lands 19.1 to 48.9 ps before the top's mean at SS, against the 30 ps that the port budgets assume.
+  command's model, which reads the same partition from 8.5 to 18.6 mV with where its centre line falls against
+  the bumps. A chip-level analysis with the partitions' own grids in it would settle it.
+- The top meets setup by 6.1 ps and hold by 3.0 ps in sign-off, and flat timing's window of the partitions'
+  port registers has 2.4 ps of margin at SS and 3.3 ps at FF. The chip's clock must reach the block's pins as
+  the insertion table above assumes, or these margins go first.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
   put the memory's real layout into that cell. drc and lvs pass at both levels on that basis.
@@ -289,7 +288,7 @@ the macro model or the flow.
   were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 284,349 placed cells over the levels (37,253 at the top, 30,887 in each partition, run r21)
+- The block has 284,201 placed cells over the levels (37,105 at the top, 30,887 in each partition, run r22)
   against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
   10,000 hold cells, many of them in the shift mode's chains.
 - The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1

@@ -155,9 +155,17 @@ registers at SS. The northern row's pin repeaters each take one more buffer, whi
 after the southern: the northern partitions' ingress crosses the southern row and needs setup time at SS,
 while the southern partitions' short ingress wires need hold time at FF, and the HB cells that give it cost
 setup about 1.7 times over at SS (runs r12 to r15). The alignment is done on placement estimates after the
-tree is built and again on global routes. After routing, flat timing puts the partitions 20 ps earlier than
-aimed and the east half 12 ps earlier than the west, so the southern row lands up to 52.8 ps before the top's
-mean at SS (run r16), outside the 30 ps that the port budgets assume.
+tree is built and again on global routes, in steps of one buffer (about 25 ps).
+
+Routing moves the halves apart and the views misstate where the port registers lie. The routed western half
+carries 10 to 25% more wire capacitance than the eastern at every stage, so the eastern partitions came out
+13 ps earlier, and the view's clock tree path reads about 40 ps more insertion than the partition's netlist
+gives. In run r21 the southern row so landed up to 48.9 ps before the top's mean at SS. The ECO stage
+therefore measures each half's port registers in flat sessions of the routed top at SS and FF, sizes the
+delay cells on that half's arm (BUFx2 to HB2xp67) so that the half's window is centred on the top's mean at
+both corners, and routes their nets again. In run r22 this moved the western half 8.4 ps and the eastern
+23.7 ps at SS, and flat timing puts the port registers at -27.6 to +18.0 ps of the top's mean at SS and
+-26.7 to +6.8 ps at FF.
 
 Resets
 ------

@@ -37,6 +37,10 @@ r19b  n/a      bag_top       slack only     -12.6     -45.3      not read    not
 r20   n/a      bag_top       route          -28.9     n/a        n/a         not read    0      n/a
 r21   04167f4  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
 r21   04167f4  bag_top       sign-off       -8.0      -15.6      +3.0        not read    0      4,728 (66.5%)
+r22a  17c9bed  bag_top       slack only     +6.1      0          +3.0        not read    0      n/a
+r22b  d0ee7be  bag_top       slack only     +6.1      0          +3.0        not read    0      n/a
+r22   250a006  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
+r22   250a006  bag_top       sign-off       +6.1      0          +3.0        not read    0      4,711 (66.5%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -49,6 +53,10 @@ is the top with the grid of ``de26b7a``, built again unchanged at ``7fb6707``; r
 its own, r19b the same grid with M7 as before, and r20 a trial of wider crossing spacing, none of them
 committed. r20's figure is the layout tool's own after its routed repair. r21 is ``make signoff`` from a clean
 checkout.
+
+r22a, r22b and r22 have one record, "r22: the partition clock on extracted wires, the mutants' tests and the
+closing run". r22a and r22b are working builds of the top with the first and the taken version of the clock arm
+sizing, each with sign-off's slack check and flat timing; r22 is ``make signoff`` from a clean checkout.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

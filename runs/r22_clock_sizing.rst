@@ -140,7 +140,17 @@ Bad-input cases after        pass (3 of 3)
 sign-off
 ============================ ========================================================================
 
-The sign-off report's own lines for the top::
+The sign-off report's own lines for the partition::
+
+    PASS  slack        36 of 36 items passed, 158 s
+    PASS  lvs          7 of 7 items passed, 211 s
+    PASS  drc          3 of 3 items passed, 579 s
+    PASS  mutants      2 of 2 items passed, 1025 s
+    PASS  ir           2 of 2 items passed, 1243 s
+    figures: ... power_mw=99.402 period_ns=0.94118 setup_slack_ns=0.014077 hold_slack_ns=0.006661
+    SIGNOFF PASS bag_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and for the top::
 
     PASS  slack        36 of 36 items passed, 288 s
     PASS  clocks       16 of 16 items passed, 5012 s

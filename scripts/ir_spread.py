@@ -24,7 +24,7 @@ RAILS = {"VDD": "power", "VSS": "ground"}
 SUPPLY_VOLTS = 0.7
 PARTITION = "bag_port"
 
-# Taps sit every 2.7 um along each partition strap, half the 5.4 um step of the top's M7 straps of a rail.
+# Taps sit every 2.7 um along each partition strap, about half the step of the top's M7 straps of a rail.
 TAP_STEP_UM = 2.7
 
 # Each bump point feeds a square as wide as an M9 strap.

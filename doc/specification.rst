@@ -353,12 +353,17 @@ each side and no common-path credit for a port delay, that depth costs a port pa
 and 45 ps of hold at FF, which the top's own budgets must hold. The top's port buffer and the unbuffered
 crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus 95 ps of
 wire and 30 ps of clock offset. Ingress inputs give the top 20 ps more, since its crossings into the northern
-row still missed by up to 50 ps at global route under that derate (run r11):
+row still missed by up to 50 ps at global route under that derate (run r11). The pins of the partition's
+deepest input paths (``ig_tkeep``, ``ig_tuser``, ``ig_tvalid`` and ``ig_tlast``) give it 20 ps more again.
+Sign-off reads the crossings into the northern row up to 21 ps slower than the layout tool does, and at 570 ps
+these pins missed at the top by 4.4 ps (run r23):
 
 =============================== ================== ================== ========================================
 Partition ports                 Input delay (max)  Output delay (max)  Minimum
 =============================== ================== ================== ========================================
-``ig_*``                        570 ps             550 ps (tready)    -10 ps (20 ps of buffer at FF less 30)
+``ig_tdata``                    570 ps                                -10 ps (20 ps of buffer at FF less 30)
+tkeep, tuser, tvalid, tlast     590 ps                                -10 ps
+``ig_tready``                                      550 ps             -10 ps
 ``eg_*``                                           500 ps             -10 ps
 slot, reset, events             282 ps                                -10 ps
 ring                            4 ns               4 ns               0

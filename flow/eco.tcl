@@ -60,11 +60,12 @@ proc scene_slacks {} {
   return $slacks
 }
 
-# The round aims at a setup margin of its own for each level. At the top, sign-off's extraction reads the
-# long crossing wires slower than the layout tool's: the ingress stood at +2.1 ps here and at -12.1 ps in
-# sign-off (run r15).
+# The round aims at setup and hold margins of its own for each level. At the top, sign-off's extraction
+# reads the long crossing wires slower than the layout tool's: the ingress stood at +2.1 ps here and at
+# -12.1 ps in sign-off (run r15). It also read a short path of the top's own 4.6 ps worse at FF, +4.1 ps
+# here and -0.5 ps in sign-off (run r23).
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin 4
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set before [scene_slacks]
 
 # level's own step ahead of the round
@@ -75,13 +76,13 @@ if {$::env(ECO_PRE) ne ""} {
 set misses 0
 dict for {scene checks} [scene_slacks] {
   dict for {check slack} $checks {
-    if {$slack < ($check eq "max" ? $setup_margin : 0)} { incr misses }
+    if {$slack < ($check eq "max" ? $setup_margin : $hold_margin)} { incr misses }
   }
 }
 set instances [llength [[ord::get_db_block] getInsts]]
 
 # repair round
-# Only where a scene misses, or setup lies under the margin. The layout tool's own routed repair, where it has one, stands in its
+# Only where a scene lies under its margin. The layout tool's own routed repair, where it has one, stands in its
 # hook; it routes each change again and takes it back if timing gets worse.
 set route_violations 0
 if {$misses > 0} {

@@ -120,3 +120,12 @@ stage now sizes the delay cells on each half's arm against flat sessions of the 
 timing then passes in both modes at both corners, with the port registers at -27.6 to +18.0 ps of the top's
 mean at SS and -26.7 to +6.8 ps at FF, which also closes S5. Sign-off meets setup by 6.1 ps, the northern
 ingress inputs included. F2 stands as in r21.
+
+In run r24 (``make signoff`` from a clean checkout) F2 is closed. The sign-off command's figure followed where
+each partition's centre fell against the top's M7 straps and bumps, which differed by column. The top's grid
+now takes both pitches from the partition columns and puts every partition's centre midway between the rails,
+and the top drops 2.02% on VDD and 2.03% on VSS in sign-off, 2.46% and 2.45% with the partition. Both levels
+give SIGNOFF PASS. The partition's tighter budget for its deepest ingress inputs (590 ps), which the top's
+setup needed on the new grid, made the partition clock six ingress registers one buffer late, and flat timing
+now puts the southern partitions' port registers up to 39.7 ps before the top's mean, against 30 ps. That
+reopens the window part of F3 and F7. Flat setup and hold still pass.

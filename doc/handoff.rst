@@ -102,18 +102,18 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r22, ``make signoff`` from a clean
-checkout of ``250a006``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r24, ``make signoff`` from a clean
+checkout of ``2210dd8``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
 ============ ==================================== ===========================================================
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
-``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +14.2 ps, hold +21.6 ps at SS
-``bag_port`` physical netlist                     78,474 instances (47,571 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            37,113 instances, setup +4.4 ps, hold +17.7 ps at SS
-``bag_top``  physical netlist                     283,680 instances (246,567 physical), as in the DEF
-``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.09 um as the die, 116 cells,
+``bag_port`` netlist with SPEF and SDC            31,210 instances, setup +4.9 ps, hold +29.2 ps at SS
+``bag_port`` physical netlist                     79,705 instances (48,495 fill, decap and taps), as in the DEF
+``bag_top``  netlist with SPEF and SDC            39,267 instances, setup +3.4 ps, hold +7.1 ps at SS
+``bag_top``  physical netlist                     284,666 instances (245,399 physical), as in the DEF
+``bag_port`` GDS                                  top ``bag_port``, 138.40 x 126.09 um as the die, 117 cells,
                                                   ``fakeregfile_128x64`` an empty cell
 ``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 138 cells
 ============ ==================================== ===========================================================
@@ -127,20 +127,22 @@ partition view (without the shared clock-path credit, which the view can't hold)
 slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
 amount.
 
-Against its own netlist the view holds every port group but the resets within 4.1 ps (``ig*_tdata`` hold), and
-against sign-off every input group within 5.4 ps (``ig*_tdata`` setup), while the outputs are the more
-pessimistic by the shared clock-path credit (about 94 ps). The check passes.
+Against its own netlist the view holds every port group but the resets within 4.96 ps (``ig*_tdata`` hold), and
+against sign-off every input group within 4 ps but ``ig*_tdata`` hold, which reaches 6.06 ps at
+``ig0_tdata[439]``, while the outputs are the more pessimistic by the shared clock-path credit (about 103 ps).
+The check fails on that one port, and the miss stands in the pending list. In run r22 the largest difference
+was 5.4 ps.
 
 ================= ====== ============ ========== ============
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  30.8         29.6       -5.4
-``ig*_tdata``     hold   55.1         54.4       2.6
-``ig*_tkeep``     setup  6.1          4.5        -3.0
-``ig*_tuser``     setup  27.3         25.4       -4.3
-``ig*_tvalid``    setup  35.8         34.0       -2.9
-``scan_in``       setup  66.8         65.3       -2.1
+``ig*_tdata``     setup  44.9         46.5       -3.2
+``ig*_tdata``     hold   49.1         50.9       6.1
+``ig*_tkeep``     setup  12.0         13.5       1.7
+``ig*_tuser``     setup  2.4          3.4        1.7
+``ig*_tvalid``    setup  36.3         37.7       1.5
+``scan_in``       setup  44.8         46.3       1.8
 ================= ====== ============ ========== ============
 
 In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs

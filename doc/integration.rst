@@ -10,10 +10,10 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r22, ``make signoff`` from a clean checkout of commit ``250a006``, where they name
+Figures below come from run r24, ``make signoff`` from a clean checkout of commit ``2210dd8``, where they name
 it, and otherwise from run r16 (a clean checkout of ``f26f365``, the top's sign-off run again at ``dd99a6f``).
-Between the two only the top's power grid above M6 and its bumps changed, and with them the routing of the
-top.
+Between the two the top's power grid above M6 and its bumps changed, the partition's budget for its deepest
+ingress inputs and the top's ECO stage changed, and with them the layout of both levels.
 
 Clocks
 ------
@@ -49,9 +49,9 @@ The difference at the other corners comes out of the port budgets in the same wa
 
 The top's registers that meet the ports lie within 28.4 ps of the mean at SS (r16, port skew, against 47 ps).
 The partitions' port registers should lie within 30 ps of the same mean for the partition budgets to hold (see
-Port budgets). Flat timing in r22 puts the northern row at -1.7 to +18.0 ps and the southern row, which the
-top's tree delivers about 26 ps earlier on purpose, at -27.6 to -8.3 ps at SS (-26.7 to +6.8 ps over both rows
-at FF).
+Port budgets). Flat timing in r24 puts the northern row at -13.3 to +28.6 ps and the southern row, which the
+top's tree delivers about 26 ps earlier on purpose, at -39.5 to +1.6 ps at SS (-39.7 to +0.6 ps over both rows
+at FF). The southern row's early edge is outside the 30 ps, which is open (see Limits and open items).
 
 Resets
 ------
@@ -112,7 +112,10 @@ the specification, section Port budgets:
 ========================== ===================== ================== =============================================
 Partition ports            Input (max)           Output (max)       Reason
 ========================== ===================== ================== =============================================
-``ig_*``                   570 ps                550 ps             425 + 95 + 30, and 20 for the top's derate
+``ig_tdata``               570 ps                                   425 + 95 + 30, and 20 for the top's derate
+``ig_`` tkeep, tuser,      590 ps                                   the same, and 20 for sign-off's crossings
+tvalid, tlast
+``ig_tready``                                    550 ps             425 + 95 + 30
 ``eg_*``                                         500 ps             375 + 95 + 30
 slot, reset, events        282.4 ps                                 driven by the top's own column registers
 ring                       4 ns                  4 ns               as at the top
@@ -145,18 +148,20 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains. Above the cell rails its grid runs on M7 to
-M9: M7 straps 0.544 um wide every 5.4 um for each rail, M8 straps 1.5 um wide every 5 um, and on M9 a column of
-three 2 um straps, 14 um wide, for each rail every 40 um. The M9 straps are the supply pins. Each rail is fed
-from a bump array of 40 um pitch, one bump over each of its M9 columns every 40 um, with the two rails' arrays
-offset by 20 um in both directions. A bump's pad is taken as 16 um across, and the sign-off IR analysis feeds
+M9: M7 straps 0.544 um wide every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and on M9 a column
+of three 2 um straps, 14 um wide, for each rail every 37.3 um. The M7 straps and the M9 columns are laid out
+from the partition columns (28 M7 pairs and four M9 columns to a column step of 149.20 um), so that every
+partition's centre lies midway between the two rails. The M9 straps are the supply pins. Each rail is fed from
+a bump array of 37.3 um pitch, one bump over each of its M9 columns every 37.3 um, with the two rails' arrays
+offset by half a pitch in both directions. The chip's bump map must match this pitch and phase. A bump's pad is taken as 16 um across, and the sign-off IR analysis feeds
 every M9 strap under it at points 2 um apart. The build lists these sources from the top's power grid
 (``make bumps``).
 
 ====== ======= ====================== =========================
 Rail   Bumps   Columns x rows         First bump (um)
 ====== ======= ====================== =========================
-VDD    128     16 x 8                 (31.08, 11.071)
-VSS    136     17 x 8                 (11.08, 31.071)
+VDD    153     17 x 9                 see the bump list
+VSS    162     18 x 9                 see the bump list
 ====== ======= ====================== =========================
 
 The 3% static drop of each rail is shared as 0.5% inside a partition and 2.5% at the top, because the two
@@ -165,25 +170,27 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r22, sign-off ir check
-Top, with the partitions  2.65% (18.6 mV) 2.63% (18.4 mV)  2.5%       r22, sign-off ir check, open (its model)
-Top, partitions spread    0.78% (5.5 mV)  0.80% (5.6 mV)   2.5%       r22, ``make ir_spread``
-Both levels               3.06%           3.03%            3%         r22, IR sum check, open
-Both levels, spread       1.19%           1.20%            3%         r22, ``make ir_spread``
+Partition                 0.43% (3.0 mV)  0.41% (2.9 mV)   0.5%       r24, sign-off ir check
+Top, with the partitions  2.02% (14.2 mV) 2.03% (14.2 mV)  2.5%       r24, sign-off ir check
+Top, partitions spread    1.13% (7.9 mV)  0.70% (4.9 mV)   2.5%       r24, ``make ir_spread``
+Both levels               2.46%           2.45%            3%         r24, IR sum check
+Both levels, spread       1.56%           1.11%            3%         r24, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
 
 The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
-draws it where the partition's cells and macros are, on the partition straps above them, and stands in for the
-top's ir check (specification, section Power and IR drop).
+draws it where the partition's cells and macros are, on the partition straps above them (specification,
+section Power and IR drop). r24's sign-off ir check read the bump list of ``2210dd8``, written from an earlier
+build whose partition was 0.38 um wider, so its points lay up to 0.45 um off the centres of the same M9 straps.
+The list committed now is written from r24's layout, and ``make ir_spread`` above used it.
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r22, of which 93.5 mW in the 16 macros
-Top's own cells           7.4 mW       r22
-Block                     803 mW       r22, eight partitions and the top
+One partition             99.4 mW      r24, of which 93.5 mW in the 16 macros
+Top's own cells           7.5 mW       r24
+Block                     803 mW       r24, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -266,18 +273,17 @@ file is made and how it was read back.
 Limits and open items
 ---------------------
 
-The design is not signed off. The partition gives SIGNOFF PASS. The top's misses and the block's own checks that
-fail stand in the pending list with their figures (run r22), and the other items below are limits of the kit,
-the macro model or the flow.
+The design is not signed off. Both levels give SIGNOFF PASS in r24, but two of the block's own checks fail and
+stand in the pending list with their figures, and the other items below are limits of the kit, the macro model
+or the flow.
 
-- The sign-off command reads the top's static IR drop as 2.65% on VDD and 2.63% on VSS against 2.5%, with
-  each partition's current drawn on a line through its centre, and the sum over the levels as 3.06% and 3.03%
-  against 3%. With the current where the partitions' cells and macros draw it, the top drops 0.78% and 0.80%,
-  1.19% and 1.20% with the partition's own drop (``make ir_spread``). The first is listed as a fault of the
-  command's model, which reads the same partition from 8.5 to 18.6 mV with where its centre line falls against
-  the bumps. A chip-level analysis with the partitions' own grids in it would settle it.
-- The top meets setup by 6.1 ps and hold by 3.0 ps in sign-off, and flat timing's window of the partitions'
-  port registers has 2.4 ps of margin at SS and 3.3 ps at FF. The chip's clock must reach the block's pins as
+- Flat timing meets setup by 3.4 ps and hold by 2.6 ps, but the southern partitions' port registers lie up to
+  39.7 ps before the top's mean, against the 30 ps that the partition budgets allow. The partition clocks six
+  ingress registers one buffer late to meet its 590 ps budget, and that widens the window by about 20 ps.
+- The top's timing view reads hold at ``ig0_tdata[439]`` 6.06 ps more optimistic than sign-off, against the
+  hand-off check's 6 ps. Chip-level timing with the view should keep that much hold margin at the ingress
+  inputs.
+- The top meets setup by 2.4 ps and hold by 3.5 ps in sign-off. The chip's clock must reach the block's pins as
   the insertion table above assumes, or these margins go first.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
@@ -288,8 +294,8 @@ the macro model or the flow.
   were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 284,201 placed cells over the levels (37,105 at the top, 30,887 in each partition, run r22)
+- The block has 288,811 placed cells over the levels (39,259 at the top, 31,194 in each partition, run r24)
   against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
   10,000 hold cells, many of them in the shift mode's chains.
-- The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
+- The outlines are 663.12 x 331.56 um and 138.40 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
   and 138.672 x 126.36 um), since the floorplans still derive them from the synthesized area.

@@ -165,7 +165,10 @@ therefore measures each half's port registers in flat sessions of the routed top
 delay cells on that half's arm (BUFx2 to HB2xp67) so that the half's window is centred on the top's mean at
 both corners, and routes their nets again. In run r22 this moved the western half 8.4 ps and the eastern
 23.7 ps at SS, and flat timing puts the port registers at -27.6 to +18.0 ps of the top's mean at SS and
--26.7 to +6.8 ps at FF.
+-26.7 to +6.8 ps at FF. In run r24 the partition clocks six ingress registers one buffer late to meet its
+590 ps budget (section Port budgets), each partition's port registers then span about 36 ps at SS, and
+flat timing puts them at -39.5 to +28.6 ps at SS and -39.7 to +0.6 ps at FF, outside the 30 ps. This is
+open.
 
 Resets
 ------
@@ -292,7 +295,7 @@ The south row stands at y = 19.44 um and the north row at y = 186.03 um. The sou
 about 350 wires cross one line of the margin; at 8.64 um the router could not clear them. The west margin (69.6
 um) holds the slot timer, schedule and ring master with the spine west of column 0's middle, by the slot-timing
 and ring pins. Each column's slot broadcast and counters sit in the spine at that column. The top's supply
-bumps form an array of 40 um pitch for each rail, over the M9 straps.
+bumps form an array of 37.3 um pitch for each rail, four to a column step, over the M9 straps.
 
 Each partition core is 136.35 x 124.2 um, sized for 52% of cells and macros from the synthesized area (4,324
 um2 of cells at scan size and 4,494 um2 of macros). The sixteen macros (8.36 x 33.6 um, pins on one long edge
@@ -308,31 +311,35 @@ Power and IR drop
 -----------------
 
 The static IR drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a
-partition and 2.5% at the top. The top takes its supply from a bump array of 40 um pitch for each rail, with
-a source on the M9 straps under each bump. A partition brings its supply on 23 M6 straps for each rail, which
-the top's M7 straps cross and drop onto.
+partition and 2.5% at the top. The top takes its supply from a bump array of 37.3 um pitch for each rail,
+with a source on the M9 straps under each bump. A partition brings its supply on 23 M6 straps for each rail,
+which the top's M7 straps cross and drop onto.
 
 The macro power is the specification's 3.5 mW per macro at one access per cycle, or 56 mW for a partition's
 sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
 it is accessed, and the power analysis counts 93.5 mW for the sixteen at the workload's activity (run r10).
 The analysis is therefore the more pessimistic one, and no macro power is set in its place. The partition
-draws 99.4 mW in all and drops 0.41% (run r16).
+draws 99.4 mW in all and drops 0.43% (run r24).
 
-The block draws 802 mW at the workload, 795 mW of it in the eight partitions, and all of it through the top's
-grid. Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as routing
-and the deck allow: M7 straps every 5.4 um for each rail, M8 straps 1.5 um wide every 5 um, and a column of
-three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On the
-earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on VSS
-(run r16).
+The block draws 803 mW at the workload, 795 mW of it in the eight partitions, and all of it through the
+top's grid. Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
+routing and the deck allow: M7 straps every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and a
+column of three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On
+the earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on
+VSS (run r16).
 
-The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, all on
-the line through the partition's centre, so the whole 142 mA enters the top's grid through the M7 straps
-beside that line. There the top reads about 2.65% (run r18). The partition draws 94% of its current across
-its macro block of about 90 x 67 um and the rest over its cells, through its own M5 and M6 straps. The
-project's own check (``make ir_spread``) puts each partition cell's and macro's power on the partition straps
-above it and solves the same grid with the same bumps. It reads 0.78% on VDD and 0.80% on VSS, and 1.19%
-and 1.20% with the partition's own drop (run r18). The top's ir rows stay open as a fault of the command's
-model, and this check stands in for them.
+All eight partitions meet the grid in the same place. The M7 straps come 28 pairs to a column step (149.20
+um in run r24), and the M9 columns and their bumps four to a step, so that every partition's centre lies
+midway between a VSS and a VDD strap and between a VSS and a VDD bump column. With the 5.4 um and 40 um of the earlier grid the
+straps and bumps fell differently on each column, and the same partition read 8.5 to 18.6 mV (run r22).
+
+The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, on the
+line through the partition's centre, and the current runs on the partition's own M6 to the top's nearest M7
+strap of its rail. On the aligned grid every partition reads the same, 13.8 to 14.2 mV, and the top drops
+2.02% on VDD and 2.03% on VSS (run r24). With the partition's 0.43%, the two levels add up to 2.46% on VDD.
+The project's own check ``make ir_spread`` puts each partition cell's and macro's power on the partition
+straps above it instead and solves the same grid with the same bumps. It reads 1.13% on VDD and 0.70% on VSS,
+and 1.56% and 1.11% with the partition's own drop (run r24, with the bump list written from r24's layout).
 
 Timing budget
 -------------

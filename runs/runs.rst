@@ -41,6 +41,16 @@ r22a  17c9bed  bag_top       slack only     +6.1      0          +3.0        not
 r22b  d0ee7be  bag_top       slack only     +6.1      0          +3.0        not read    0      n/a
 r22   250a006  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
 r22   250a006  bag_top       sign-off       +6.1      0          +3.0        not read    0      4,711 (66.5%)
+r23a  e0ce92a  bag_top       slack only     -4.4      -6.9       +4.0        not read    0      n/a
+r23b  n/a      bag_top       route          n/a       n/a        n/a         1           46,183 n/a
+r23c  n/a      bag_top       slack only     -16.7     -88.6      -0.005      not read    0      n/a
+r23d  n/a      bag_port      slack only     +4.8      0          +9.2        not read    0      n/a
+r23d  n/a      bag_top       slack only     +3.0      0          -0.5        not read    0      n/a
+r23e  n/a      bag_top       slack only     +2.4      0          +3.5        not read    0      n/a
+r23f  n/a      bag_port      slack only     +10.3     0          +8.5        not read    0      n/a
+r23f  n/a      bag_top       slack only     -10.2     -19.9      +6.0        not read    0      n/a
+r24   2210dd8  bag_port      sign-off       +4.8      0          +9.2        not read    0      4,943 (56.6%)
+r24   2210dd8  bag_top       sign-off       +2.4      0          +3.5        not read    0      4,999 (66.6%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -57,6 +67,11 @@ checkout.
 r22a, r22b and r22 have one record, "r22: the partition clock on extracted wires, the mutants' tests and the
 closing run". r22a and r22b are working builds of the top with the first and the taken version of the clock arm
 sizing, each with sign-off's slack check and flat timing; r22 is ``make signoff`` from a clean checkout.
+
+r23a to r23f and r24 have one record, "r23 and r24: one grid for every partition, and the northern ingress
+budget". r23a is the top on the aligned grid; r23b to r23f are working builds of the trials in it, whose
+scripts were committed only where taken (r23d and r23e, at ``2210dd8``); r24 is ``make signoff`` from a clean
+checkout.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

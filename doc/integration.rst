@@ -181,7 +181,8 @@ The sign-off command draws each partition's current on a line of nodes through i
 draws it where the partition's cells and macros are, on the partition straps above them (specification,
 section Power and IR drop). r24's sign-off ir check read the bump list of ``2210dd8``, written from an earlier
 build whose partition was 0.38 um wider, so its points lay up to 0.45 um off the centres of the same M9 straps.
-The list committed now is written from r24's layout, and ``make ir_spread`` above used it.
+The list committed now is written from r24's layout, and ``make ir_spread`` above used it. The ir check alone,
+run again on r24's outputs with it, read 2.02% on VDD and 2.04% on VSS.
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 

@@ -139,7 +139,9 @@ The sign-off reports' own lines for the top::
 
 The sign-off ir check read the bump list of ``2210dd8``, written from r23a's grid. The partition outline
 moved with its synthesis, so those points lay up to 0.45 um off the centres of the same 2 um M9 straps, and
-54 points of the last VSS row were missing. The list committed after r24 is written from its layout.
+54 points of the last VSS row were missing. The list committed after r24 is written from its layout. The ir
+check alone, run again on r24's outputs with that list, read 2.02% on VDD and 2.04% on VSS (14.15 and 14.27 mV)
+and passed.
 
 The IR rows that stood as a fault of the command are off the pending list: the command's figure followed
 where the partitions' centres fell against the grid, and with the grid laid out from the partition columns

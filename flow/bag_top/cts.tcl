@@ -157,6 +157,18 @@ foreach iterm [$port_net getITerms] {
 if {$top_root eq ""} {
   error "cts: no root buffer of the register tree on the clock port's net"
 }
+
+# The tree builder starts the register tree at the clock port and runs single buffers from there to the
+# tree's first branch, which lies near the middle. Hung on the middle, the root's wire back to the port is
+# a detour: in run r24 the root stood at the west edge, 288 um from the middle buffer that drives it, and
+# took 130 ps at SS. The root moves beside the middle buffer. Its follower stays where the tree builder
+# put it, so that the top's registers keep a stretch of wire-dominated delay like the partitions' branch,
+# whose delay scales less from FF to SS than the cells of the register tree do.
+set top_box [[$block findInst partition_clock_top] getBBox]
+$top_root setOrient [[$block findInst partition_clock_top] getOrient]
+$top_root setLocation [expr {[$top_box xMax] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] [$top_box yMin]
+$top_root setPlacementStatus PLACED
+puts "cts: register tree root [$top_root getName] beside partition_clock_top"
 detailed_placement
 foreach inst $clock_buffers {
   $inst setPlacementStatus PLACED

@@ -3,8 +3,9 @@
 # Detailed routing leaves the partitions' port registers later or earlier than the alignment on global
 # routes aimed at, and not by the same amount in both halves of the branch: in run r21 the eastern half
 # landed 13 ps before the western, and the southern row stood up to 48.9 ps before the top's mean. Here
-# each half's delay cells, the buffers that the alignments put on its arm, are sized again on extracted
-# wires until the half's port registers straddle the top's mean at SS and FF alike. The cells keep their
+# each half's last two delay cells, the buffers that the alignments put on its arm, and the arm's two
+# repeaters are sized again on extracted wires until the half's port registers straddle the top's mean
+# at SS and FF alike. The cells keep their
 # place, so only their own nets are routed again.
 #
 # This session times the partitions by their views, whose clock tree path reads about 40 ps more
@@ -106,8 +107,12 @@ proc master_choices {cells masters} {
   return $choices
 }
 
+# Delay cells take buffers or hold cells. The arm's two repeaters take the three largest buffers, which
+# move the half by a few ps each: with one delay cell on an arm, its masters alone step by about 12 ps
+# (run r25).
 set clock_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L
-  HB2xp67_ASAP7_75t_L}
+  HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set repeater_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set clock_report [open $build/eco_clock.txt w]
 
 # flat windows before sizing
@@ -123,10 +128,12 @@ foreach corner {ss ff} {
 # choice with the smallest worst edge at either corner is taken, and each cell changed costs 0.5 ps.
 set changed {}
 foreach half {0 1} {
-  set cells [lrange [arm_delay_cells $half] end-2 end]
-  if {[llength $cells] == 0} {
+  set delay_cells [lrange [arm_delay_cells $half] end-1 end]
+  if {[llength $delay_cells] == 0} {
     error "eco: the arm of half $half has no delay cell to size"
   }
+  set repeaters [list partition_clock_arm${half}1 partition_clock_arm${half}2]
+  set cells [concat $delay_cells $repeaters]
   set original [lmap cell $cells { [[ord::get_db_block] findInst $cell] getMaster }]
   set original [lmap master $original { $master getName }]
   foreach corner {ss ff} {
@@ -135,7 +142,13 @@ foreach half {0 1} {
   lassign [window $flat_before(SS) $half] ss_earliest ss_latest
   lassign [window $flat_before(FF) $half] ff_earliest ff_latest
   set best ""
-  foreach choice [master_choices $cells $clock_masters] {
+  set choices {}
+  foreach delay_choice [master_choices $delay_cells $clock_masters] {
+    foreach repeater_choice [master_choices $repeaters $repeater_masters] {
+      lappend choices [concat $delay_choice $repeater_choice]
+    }
+  }
+  foreach choice $choices {
     foreach cell $cells master $choice {
       replace_cell $cell $master
     }

@@ -37,18 +37,17 @@ set ring_outside [at_mean_arrival clk_ring]
 # port buffer and wire to this partition (95 ps) plus the allowed offset between this partition's mean
 # arrival and the top's port registers (30 ps). The minimum keeps 20 ps of top buffer at FF less that offset.
 # Ingress inputs give 20 ps more to the top, whose crossing into the northern row missed by up to 50 ps at
-# global route under the derate of its 750 ps clock paths (run r11). The pins of the partition's deepest
-# input paths (tkeep, tuser, valid and last) give 20 ps more again, since sign-off reads the crossings to
-# them up to 21 ps slower than the layout tool, and they missed by 4.4 ps at 570 ps (run r23).
+# global route under the derate of its 750 ps clock paths (run r11). In runs r23 and r24 the pins of the
+# partition's deepest input paths (tkeep, tuser, valid and last) had 590 ps, which the partition met only by
+# delaying six ingress registers by a buffer each, 20 ps outside the clock window of its port registers.
+# With the top's register tree no longer routed back to the clock port they have 570 ps again (run r25).
 set ingress_input 570
-set ingress_control_input 590
 set ingress_output 550
 set egress_output 500
 set boundary_min -10
 
 # ingress
-set_input_delay {*}$core_outside -max $ingress_input [get_ports ig_tdata*]
-set_input_delay {*}$core_outside -max $ingress_control_input [get_ports {ig_tkeep* ig_tuser* ig_tvalid ig_tlast}]
+set_input_delay {*}$core_outside -max $ingress_input [get_ports {ig_tdata* ig_tkeep* ig_tuser* ig_tvalid ig_tlast}]
 set_input_delay {*}$core_outside -min $boundary_min [get_ports {ig_tdata* ig_tkeep* ig_tuser* ig_tvalid ig_tlast}]
 set_output_delay {*}$core_outside -max $ingress_output [get_ports ig_tready]
 set_output_delay {*}$core_outside -min $boundary_min [get_ports ig_tready]

@@ -15,8 +15,8 @@ name = "shift"
 sdc = ["constraints/bag_port.shift.sdc"]
 
 # Port budgets: the top's budgets plus the top's port buffer and wire (95 ps) and the partition's clock
-# offset from the top's mean arrival (30 ps), and 20 ps more for the top on ingress inputs, 40 ps more on
-# tkeep, tuser, valid and last. Derived in the specification, section Port budgets.
+# offset from the top's mean arrival (30 ps), and 20 ps more for the top on ingress inputs. Derived in the
+# specification, section Port budgets.
 [[timing.port]]
 name = "ig_*"
 modes = ["func"]

@@ -51,6 +51,13 @@ r23f  n/a      bag_port      slack only     +10.3     0          +8.5        not
 r23f  n/a      bag_top       slack only     -10.2     -19.9      +6.0        not read    0      n/a
 r24   2210dd8  bag_port      sign-off       +4.8      0          +9.2        not read    0      4,943 (56.6%)
 r24   2210dd8  bag_top       sign-off       +2.4      0          +3.5        not read    0      4,999 (66.6%)
+r25a  n/a      bag_top       slack only     +28.9     0          -3.4        not read    0      n/a
+r25b  n/a      bag_top       slack only     +3.7      0          -6.9        not read    0      n/a
+r25c  n/a      bag_top       slack only     +4.0      0          +2.9        not read    0      n/a
+r25d  n/a      bag_top       route          +16.4     0          -10.3       not read    0      n/a
+r25e  n/a      bag_top       slack only     +10.4     0          +5.6        not read    0      n/a
+r25   6710713  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
+r25   6710713  bag_top       sign-off       +10.4     0          +5.6        not read    0      4,663 (66.5%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -72,6 +79,10 @@ r23a to r23f and r24 have one record, "r23 and r24: one grid for every partition
 budget". r23a is the top on the aligned grid; r23b to r23f are working builds of the trials in it, whose
 scripts were committed only where taken (r23d and r23e, at ``2210dd8``); r24 is ``make signoff`` from a clean
 checkout.
+
+r25a to r25e and r25 have one record, "r25: the register tree's root, the arms' repeaters and the closing
+run". r25a to r25e are working builds of the top, r25d's figure the layout tool's own after its ECO round;
+r25e's scripts were committed at ``6710713``, and r25 is ``make signoff`` from a clean checkout of it.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

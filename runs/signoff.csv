@@ -4,34 +4,34 @@ bag_port,bench_port_gbps,544
 bag_port,bench_slot_latency,8
 bag_port,bench_workload_from_ns,26891
 bag_port,bench_workload_to_ns,46981
-bag_port,cell_area_um2,4942.61
-bag_port,core_area_um2,16884.5
-bag_port,die_area_um2,17451.1
+bag_port,cell_area_um2,4919.77
+bag_port,core_area_um2,16897.9
+bag_port,die_area_um2,17464.7
 bag_port,excepted_endpoints,15508
 bag_port,exceptions,9
-bag_port,hold_slack_ns,0.009197
+bag_port,hold_slack_ns,0.006661
 bag_port,max_delays_ns,10.9412
 bag_port,period_ns,0.94118
-bag_port,power_mw,99.3786
-bag_port,setup_slack_ns,0.004826
-bag_port,synth_cells,22066
+bag_port,power_mw,99.4024
+bag_port,setup_slack_ns,0.014077
+bag_port,synth_cells,22346
 bag_port,timed_endpoints,40024
-bag_port,wire_length_um,232978
+bag_port,wire_length_um,235273
 bag_top,bench_payload_gbps,1092
 bag_top,bench_port_gbps,544
 bag_top,bench_slot_latency,8
 bag_top,bench_workload_from_ns,26891
 bag_top,bench_workload_to_ns,46981
-bag_top,cell_area_um2,4998.53
+bag_top,cell_area_um2,4663.44
 bag_top,core_area_um2,217720
 bag_top,die_area_um2,219864
 bag_top,excepted_endpoints,9196
 bag_top,exceptions,15
-bag_top,hold_slack_ns,0.003545
-bag_top,max_delays_ns,22.0868
+bag_top,hold_slack_ns,0.005643
+bag_top,max_delays_ns,21.835
 bag_top,period_ns,0.94118
-bag_top,power_mw,802.536
-bag_top,setup_slack_ns,0.002385
+bag_top,power_mw,802.285
+bag_top,setup_slack_ns,0.010386
 bag_top,synth_cells,15099
 bag_top,timed_endpoints,40324
-bag_top,wire_length_um,1.40009e+06
+bag_top,wire_length_um,1.40623e+06

@@ -129,3 +129,14 @@ give SIGNOFF PASS. The partition's tighter budget for its deepest ingress inputs
 setup needed on the new grid, made the partition clock six ingress registers one buffer late, and flat timing
 now puts the southern partitions' port registers up to 39.7 ps before the top's mean, against 30 ps. That
 reopens the window part of F3 and F7. Flat setup and hold still pass.
+
+In run r25 (``make signoff`` from a clean checkout) F3 and F7 are closed again, and every row with them. The
+top's register tree had its root at the clock port, 288 um from the middle of the H-tree that feeds it, so
+its clock ran back west and east again for 255 ps at SS before the tree's first branch, and every port path
+paid derate on it on both sides. The root now stands beside the H-tree's middle buffer, and the top's
+registers take the clock about 170 ps earlier. The top then meets the partition's 570 ps budget at every
+ingress input, so the partition no longer clocks any ingress register late. The ECO stage's clock sizing also
+sizes each arm's two repeaters, which sets the two halves apart by the few ps that one delay cell cannot.
+Both levels give SIGNOFF PASS (top setup +10.4 ps, hold +5.6 ps), flat timing passes in both modes at both
+corners with the port registers at -26.2 to +22.1 ps of the top's mean at SS and -8.2 to +29.8 ps at FF, and
+every own check passes. The FF edge has 0.2 ps to spare.

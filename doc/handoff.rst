@@ -102,20 +102,20 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r24, ``make signoff`` from a clean
-checkout of ``2210dd8``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r25, ``make signoff`` from a clean
+checkout of ``6710713``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
 ============ ==================================== ===========================================================
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
-``bag_port`` netlist with SPEF and SDC            31,210 instances, setup +4.9 ps, hold +29.2 ps at SS
-``bag_port`` physical netlist                     79,705 instances (48,495 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            39,267 instances, setup +3.4 ps, hold +7.1 ps at SS
-``bag_top``  physical netlist                     284,666 instances (245,399 physical), as in the DEF
-``bag_port`` GDS                                  top ``bag_port``, 138.40 x 126.09 um as the die, 117 cells,
+``bag_port`` netlist with SPEF and SDC            30,903 instances, setup +14.2 ps, hold +21.6 ps at SS
+``bag_port`` physical netlist                     78,474 instances (47,571 fill, decap and taps), as in the DEF
+``bag_top``  netlist with SPEF and SDC            37,522 instances, setup +10.4 ps, hold +17.6 ps at SS
+``bag_top``  physical netlist                     282,621 instances (245,099 physical), as in the DEF
+``bag_port`` GDS                                  top ``bag_port``, 138.51 x 126.09 um as the die, 116 cells,
                                                   ``fakeregfile_128x64`` an empty cell
-``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 138 cells
+``bag_top``  GDS                                  top ``bag_top``, 663.12 x 331.56 um as the die, 144 cells
 ============ ==================================== ===========================================================
 
 Port timing
@@ -127,23 +127,29 @@ partition view (without the shared clock-path credit, which the view can't hold)
 slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
 amount.
 
-Against its own netlist the view holds every port group but the resets within 4.96 ps (``ig*_tdata`` hold), and
-against sign-off every input group within 4 ps but ``ig*_tdata`` hold, which reaches 6.06 ps at
-``ig0_tdata[439]``, while the outputs are the more pessimistic by the shared clock-path credit (about 103 ps).
-The check fails on that one port, and the miss stands in the pending list. In run r22 the largest difference
-was 5.4 ps.
+Against its own netlist the view holds every port group but the resets within 5.20 ps (``ig*_tdata`` hold),
+and against sign-off every input group within 5.24 ps (``ig*_tdata`` hold, at ``ig0_tdata[422]``), while the
+outputs are the more pessimistic by the shared clock-path credit (about 88 ps). The check passes. In run r24
+the largest difference was 6.06 ps, also on the upper bits of ``ig0_tdata``, and the check failed.
 
 ================= ====== ============ ========== ============
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  44.9         46.5       -3.2
-``ig*_tdata``     hold   49.1         50.9       6.1
-``ig*_tkeep``     setup  12.0         13.5       1.7
-``ig*_tuser``     setup  2.4          3.4        1.7
-``ig*_tvalid``    setup  36.3         37.7       1.5
-``scan_in``       setup  44.8         46.3       1.8
+``ig*_tdata``     setup  33.5         33.8       -4.6
+``ig*_tdata``     hold   61.5         62.6       5.2
+``ig*_tkeep``     setup  10.4         10.8       -0.9
+``ig*_tuser``     setup  43.0         43.3       -2.7
+``ig*_tvalid``    setup  45.2         45.6       0.5
+``scan_in``       setup  239.7        239.9      -1.3
 ================= ====== ============ ========== ============
+
+The difference column is the largest over the group's ports, not the difference of the two worst slacks. The
+largest differences fall on inputs whose port nets are long: the upper bits of ``ig0_tdata`` run up to 90 um
+from the die edge to their port buffers (about 19 fF). The view presents such a net only as a load on the
+chip's driver, while the netlist session and sign-off time it as a resistive wire, so the driver's delay and
+slew differ. This is a limit of a Liberty timing view, and integration should keep the difference as hold
+margin at those inputs.
 
 In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs
 that enter a partition differed from sign-off by up to 34.2 ps. Both now read sign-off's extraction.

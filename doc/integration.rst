@@ -10,10 +10,10 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r24, ``make signoff`` from a clean checkout of commit ``2210dd8``, where they name
+Figures below come from run r25, ``make signoff`` from a clean checkout of commit ``6710713``, where they name
 it, and otherwise from run r16 (a clean checkout of ``f26f365``, the top's sign-off run again at ``dd99a6f``).
-Between the two the top's power grid above M6 and its bumps changed, the partition's budget for its deepest
-ingress inputs and the top's ECO stage changed, and with them the layout of both levels.
+Between the two the top's power grid above M6 and its bumps, its clock tree's root, its ECO stage and the
+partitions' clock sizing changed, and with them the top's layout. The partition of r25 is that of r16 and r22.
 
 Clocks
 ------
@@ -39,19 +39,19 @@ reverse.
 ======================= ======== ======== ======== ============================================
 Mean arrival            SS       TT       FF       Source
 ======================= ======== ======== ======== ============================================
-``clk_core``, top       625.9 ps 481.5 ps 398.8 ps r16, sign-off clocks check
-``clk_ring``, top       517.3 ps 392.3 ps 320.9 ps r16, same
+``clk_core``, top       624.7 ps 474.8 ps 388.8 ps r25, sign-off clocks check
+``clk_ring``, top       538.5 ps 410.0 ps 336.8 ps r25, same
 ``clk_core``, partition 252.3 ps 182.8 ps 145.5 ps r16, inside one partition from its own pin
 ======================= ======== ======== ======== ============================================
 
-The top's insertion at FF is 0.64 of that at SS, so a chip tree with another ratio matches it at one corner only.
+The top's insertion at FF is 0.62 of that at SS, so a chip tree with another ratio matches it at one corner only.
 The difference at the other corners comes out of the port budgets in the same way as any other offset.
 
-The top's registers that meet the ports lie within 28.4 ps of the mean at SS (r16, port skew, against 47 ps).
-The partitions' port registers should lie within 30 ps of the same mean for the partition budgets to hold (see
-Port budgets). Flat timing in r24 puts the northern row at -13.3 to +28.6 ps and the southern row, which the
-top's tree delivers about 26 ps earlier on purpose, at -39.5 to +1.6 ps at SS (-39.7 to +0.6 ps over both rows
-at FF). The southern row's early edge is outside the 30 ps, which is open (see Limits and open items).
+The top's registers that meet the ports lie within 16.7 ps of the mean at SS (r25, port skew, against 47 ps).
+The partitions' port registers lie within 30 ps of the same mean, as the partition budgets need (see Port
+budgets): flat timing in r25 puts them at -26.2 to +22.1 ps at SS and -8.2 to +29.8 ps at FF, the northern row
+about 26 ps after the southern at SS on purpose. At FF the latest northern registers are 0.2 ps inside the
+bound.
 
 Resets
 ------
@@ -112,9 +112,7 @@ the specification, section Port budgets:
 ========================== ===================== ================== =============================================
 Partition ports            Input (max)           Output (max)       Reason
 ========================== ===================== ================== =============================================
-``ig_tdata``               570 ps                                   425 + 95 + 30, and 20 for the top's derate
-``ig_`` tkeep, tuser,      590 ps                                   the same, and 20 for sign-off's crossings
-tvalid, tlast
+``ig_*``                   570 ps                                   425 + 95 + 30, and 20 for the top's derate
 ``ig_tready``                                    550 ps             425 + 95 + 30
 ``eg_*``                                         500 ps             375 + 95 + 30
 slot, reset, events        282.4 ps                                 driven by the top's own column registers
@@ -150,7 +148,7 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, with no power domains. Above the cell rails its grid runs on M7 to
 M9: M7 straps 0.544 um wide every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and on M9 a column
 of three 2 um straps, 14 um wide, for each rail every 37.3 um. The M7 straps and the M9 columns are laid out
-from the partition columns (28 M7 pairs and four M9 columns to a column step of 149.20 um), so that every
+from the partition columns (28 M7 pairs and four M9 columns to a column step of 149.31 um), so that every
 partition's centre lies midway between the two rails. The M9 straps are the supply pins. Each rail is fed from
 a bump array of 37.3 um pitch, one bump over each of its M9 columns every 37.3 um, with the two rails' arrays
 offset by half a pitch in both directions. The chip's bump map must match this pitch and phase. A bump's pad is taken as 16 um across, and the sign-off IR analysis feeds
@@ -170,28 +168,26 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.43% (3.0 mV)  0.41% (2.9 mV)   0.5%       r24, sign-off ir check
-Top, with the partitions  2.02% (14.2 mV) 2.03% (14.2 mV)  2.5%       r24, sign-off ir check
-Top, partitions spread    1.13% (7.9 mV)  0.70% (4.9 mV)   2.5%       r24, ``make ir_spread``
-Both levels               2.46%           2.45%            3%         r24, IR sum check
-Both levels, spread       1.56%           1.11%            3%         r24, ``make ir_spread``
+Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r25, sign-off ir check
+Top, with the partitions  2.03% (14.2 mV) 2.03% (14.2 mV)  2.5%       r25, sign-off ir check
+Top, partitions spread    0.69% (4.8 mV)  0.68% (4.7 mV)   2.5%       r25, ``make ir_spread``
+Both levels               2.43%           2.43%            3%         r25, IR sum check
+Both levels, spread       1.10%           1.08%            3%         r25, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
 
 The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
 draws it where the partition's cells and macros are, on the partition straps above them (specification,
-section Power and IR drop). r24's sign-off ir check read the bump list of ``2210dd8``, written from an earlier
-build whose partition was 0.38 um wider, so its points lay up to 0.45 um off the centres of the same M9 straps.
-The list committed now is written from r24's layout, and ``make ir_spread`` above used it. The ir check alone,
-run again on r24's outputs with it, read 2.02% on VDD and 2.04% on VSS.
+section Power and IR drop). r25 read the bump list committed at ``6710713``, written from the power grid of
+the same top layout.
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r24, of which 93.5 mW in the 16 macros
-Top's own cells           7.5 mW       r24
-Block                     803 mW       r24, eight partitions and the top
+One partition             99.4 mW      r25, of which 93.5 mW in the 16 macros
+Top's own cells           7.1 mW       r25
+Block                     802 mW       r25, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -274,18 +270,17 @@ file is made and how it was read back.
 Limits and open items
 ---------------------
 
-The design is not signed off. Both levels give SIGNOFF PASS in r24, but two of the block's own checks fail and
-stand in the pending list with their figures, and the other items below are limits of the kit, the macro model
-or the flow.
+Both levels give SIGNOFF PASS in r25 and every one of the block's own checks passes; the pending list is
+empty. The items below are margins to keep and limits of the kit, the macro model or the flow.
 
-- Flat timing meets setup by 3.4 ps and hold by 2.6 ps, but the southern partitions' port registers lie up to
-  39.7 ps before the top's mean, against the 30 ps that the partition budgets allow. The partition clocks six
-  ingress registers one buffer late to meet its 590 ps budget, and that widens the window by about 20 ps.
-- The top's timing view reads hold at ``ig0_tdata[439]`` 6.06 ps more optimistic than sign-off, against the
-  hand-off check's 6 ps. Chip-level timing with the view should keep that much hold margin at the ingress
-  inputs.
-- The top meets setup by 2.4 ps and hold by 3.5 ps in sign-off. The chip's clock must reach the block's pins as
-  the insertion table above assumes, or these margins go first.
+- The top meets setup by 10.4 ps and hold by 5.6 ps in sign-off, and flat timing across the levels by 12.7 ps
+  and 4.5 ps. The chip's clock must reach the block's pins as the insertion table above assumes, or these
+  margins go first. The partitions' latest port registers stand 29.8 ps after the top's mean at FF, 0.2 ps
+  inside the 30 ps that the partition budgets allow.
+- The top's timing view reads hold at the upper bits of ``ig0_tdata`` up to 5.24 ps more optimistic than
+  sign-off (hand-off check's bound 6 ps). Those inputs' port nets run up to 90 um from the pins to their port
+  buffers, which the view presents only as a load on the chip's driver. Chip-level timing with the view should
+  keep that much hold margin at the ingress inputs.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
   put the memory's real layout into that cell. drc and lvs pass at both levels on that basis.
@@ -295,8 +290,9 @@ or the flow.
   were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 288,811 placed cells over the levels (39,259 at the top, 31,194 in each partition, run r24)
-  against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The top's count includes 9,080 port buffers, the spine buffers of the crossings and about
-  10,000 hold cells, many of them in the shift mode's chains.
-- The outlines are 663.12 x 331.56 um and 138.40 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
+- The block has 284,610 placed cells over the levels (37,514 at the top, 30,887 in each partition, run r25)
+  against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The
+  top's count includes 9,080 port buffers, the spine buffers of the crossings and 8,867 hold cells, many of
+  them in the shift mode's chains.
+- The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
   and 138.672 x 126.36 um), since the floorplans still derive them from the synthesized area.

@@ -148,7 +148,10 @@ same cells and lengths, and wires are cut into pieces of up to 85 um. The top's 
 tree builder, hangs on the H-tree's middle through a buffer of its own, so that both share the feed from the
 port and its derates cancel on paths between the two. Without that buffer the register tree's root wire ran
 230 um back west along the west arm and loaded it alone, and columns 0 and 1 saw the clock 38 ps after
-columns 2 and 3 (run r09); with it the eight pins lie within 2 ps of each other (run r10). The arms or the
+columns 2 and 3 (run r09); with it the eight pins lie within 2 ps of each other (run r10). The tree builder
+puts the tree's root at the clock port, and the root is moved beside that buffer: left at the port, its wire
+ran 288 um back west and the tree's single buffers back east to its first branch, 255 ps at SS under 5% derate
+on every port path (run r25). The arms or the
 register tree's root are then delayed one buffer at a time until a partition's port registers (its pin plus
 the insertion that its view states) land, on average, 20 to 3 ps before the mean arrival of the top's
 registers at SS. The northern row's pin repeaters each take one more buffer, which puts that row about 23 ps
@@ -162,13 +165,13 @@ carries 10 to 25% more wire capacitance than the eastern at every stage, so the 
 13 ps earlier, and the view's clock tree path reads about 40 ps more insertion than the partition's netlist
 gives. In run r21 the southern row so landed up to 48.9 ps before the top's mean at SS. The ECO stage
 therefore measures each half's port registers in flat sessions of the routed top at SS and FF, sizes the
-delay cells on that half's arm (BUFx2 to HB2xp67) so that the half's window is centred on the top's mean at
-both corners, and routes their nets again. In run r22 this moved the western half 8.4 ps and the eastern
-23.7 ps at SS, and flat timing puts the port registers at -27.6 to +18.0 ps of the top's mean at SS and
--26.7 to +6.8 ps at FF. In run r24 the partition clocks six ingress registers one buffer late to meet its
-590 ps budget (section Port budgets), each partition's port registers then span about 36 ps at SS, and
-flat timing puts them at -39.5 to +28.6 ps at SS and -39.7 to +0.6 ps at FF, outside the 30 ps. This is
-open.
+last two delay cells on that half's arm (BUFx2 to HB4xp67) and the arm's two repeaters (BUFx10 to BUFx16f) so
+that the half's window is centred on the top's mean at both corners, and routes their nets again. The
+repeaters give the steps of a few ps that one delay cell's masters cannot (run r25). The partitions' branch
+is mostly wire and the register tree mostly cells, so the two scale differently from FF to SS. On the routed
+top of run r25, aligned at SS, the partitions' port registers stood about 30 ps later against the top's mean at
+FF than at SS before the sizing, which therefore weighs both corners. In run r25 flat timing puts the port
+registers at -26.2 to +22.1 ps of the top's mean at SS and -8.2 to +29.8 ps at FF, within the 30 ps.
 
 Resets
 ------
@@ -274,12 +277,12 @@ Floorplan
 The outline frozen at RTL freeze is 664.2 x 332.1 um (2:1) for the die and 138.672 x 126.36 um for a
 partition. Both floorplans still derive their outlines, the partition's from its synthesized area and the
 top's from the partition's abstract, so when the partition's ingress budget moved to 570 ps its synthesis came
-out slightly smaller and its core lost one row. The closing layouts (run r16) are 663.12 x 331.56 um at the
-top (219,864 um2) and 138.51 x 126.09 um for a partition, inside the frozen outlines. The eight partitions sit
+out slightly smaller and its core lost one row. The closing layouts (runs r16, r22 and r25) are 663.12 x
+331.56 um at the top (219,864 um2) and 138.51 x 126.09 um for a partition, inside the frozen outlines. The eight partitions sit
 in two rows of four, all in orientation R0, with 10.8 um channels between neighbours and a 40.5 um spine
 between the rows. Column ``c`` holds port ``2c`` in the south row and ``2c+1`` in the north row, so the ingress
 pin groups (south edge) and egress pin groups (north edge) run in port order from west to east. The lower left
-corners of the partitions in run r16 are:
+corners of the partitions in runs r16, r22 and r25 are:
 
 ======== ============= ============= =========================================================
 Column   South row     North row     Notes
@@ -319,27 +322,27 @@ The macro power is the specification's 3.5 mW per macro at one access per cycle,
 sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
 it is accessed, and the power analysis counts 93.5 mW for the sixteen at the workload's activity (run r10).
 The analysis is therefore the more pessimistic one, and no macro power is set in its place. The partition
-draws 99.4 mW in all and drops 0.43% (run r24).
+draws 99.4 mW in all and drops 0.41% (run r25).
 
-The block draws 803 mW at the workload, 795 mW of it in the eight partitions, and all of it through the
+The block draws 802 mW at the workload, 795 mW of it in the eight partitions, and all of it through the
 top's grid. Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
 routing and the deck allow: M7 straps every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and a
 column of three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On
 the earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on
 VSS (run r16).
 
-All eight partitions meet the grid in the same place. The M7 straps come 28 pairs to a column step (149.20
-um in run r24), and the M9 columns and their bumps four to a step, so that every partition's centre lies
+All eight partitions meet the grid in the same place. The M7 straps come 28 pairs to a column step (149.31
+um in run r25), and the M9 columns and their bumps four to a step, so that every partition's centre lies
 midway between a VSS and a VDD strap and between a VSS and a VDD bump column. With the 5.4 um and 40 um of the earlier grid the
 straps and bumps fell differently on each column, and the same partition read 8.5 to 18.6 mV (run r22).
 
 The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, on the
 line through the partition's centre, and the current runs on the partition's own M6 to the top's nearest M7
 strap of its rail. On the aligned grid every partition reads the same, 13.8 to 14.2 mV, and the top drops
-2.02% on VDD and 2.03% on VSS (run r24). With the partition's 0.43%, the two levels add up to 2.46% on VDD.
+2.03% on VDD and 2.03% on VSS (run r25). With the partition's 0.41%, the two levels add up to 2.43% on VDD.
 The project's own check ``make ir_spread`` puts each partition cell's and macro's power on the partition
-straps above it instead and solves the same grid with the same bumps. It reads 1.13% on VDD and 0.70% on VSS,
-and 1.56% and 1.11% with the partition's own drop (run r24, with the bump list written from r24's layout).
+straps above it instead and solves the same grid with the same bumps. It reads 0.69% on VDD and 0.68% on VSS,
+and 1.10% and 1.08% with the partition's own drop (run r25).
 
 Timing budget
 -------------
@@ -355,22 +358,21 @@ Port delays count from the mean clock arrival at the top's own registers. The to
 clock pin early by the partition's insertion delay, so that the partition's port registers land within 30 ps
 of that mean. The insertion itself enters no budget, since both levels count from their registers' mean
 arrival. It is 275 ps at SS and 160 ps at FF (run r10, against the 200 ps first assumed), and it sets how
-deep the top's register tree must be to wait for the partitions: about 740 ps at SS. With 5% of derate on
-each side and no common-path credit for a port delay, that depth costs a port path about 75 ps of setup at SS
-and 45 ps of hold at FF, which the top's own budgets must hold. The top's port buffer and the unbuffered
-crossing of up to 160 um of M7 take about 95 ps. The partition budgets are therefore the top's plus 95 ps of
-wire and 30 ps of clock offset. Ingress inputs give the top 20 ps more, since its crossings into the northern
-row still missed by up to 50 ps at global route under that derate (run r11). The pins of the partition's
-deepest input paths (``ig_tkeep``, ``ig_tuser``, ``ig_tvalid`` and ``ig_tlast``) give it 20 ps more again.
-Sign-off reads the crossings into the northern row up to 21 ps slower than the layout tool does, and at 570 ps
-these pins missed at the top by 4.4 ps (run r23):
+deep the top's register tree must be to wait for the partitions: about 625 ps at SS (run r25; 750 ps while the
+tree's root stood at the clock port, run r24). With 5% of derate on each side and no common-path credit for a
+port delay, that depth costs a port path about 60 ps of setup at SS and 40 ps of hold at FF, which the top's
+own budgets must hold. The top's port buffer and the unbuffered crossing of up to 160 um of M7 take about 95
+ps. The partition budgets are therefore the top's plus 95 ps of wire and 30 ps of clock offset. Ingress inputs
+give the top 20 ps more, since its crossings into the northern row still missed by up to 50 ps at global route
+under that derate (run r11). In runs r23 and r24 the partition's deepest input paths (``ig_tkeep``,
+``ig_tuser``, ``ig_tvalid`` and ``ig_tlast``) had 590 ps, which the partition met only by clocking six ingress
+registers one buffer late, outside the clock window of its port registers; with the shallower register tree
+they have 570 ps again (run r25):
 
 =============================== ================== ================== ========================================
 Partition ports                 Input delay (max)  Output delay (max)  Minimum
 =============================== ================== ================== ========================================
-``ig_tdata``                    570 ps                                -10 ps (20 ps of buffer at FF less 30)
-tkeep, tuser, tvalid, tlast     590 ps                                -10 ps
-``ig_tready``                                      550 ps             -10 ps
+``ig_*``                        570 ps             550 ps (tready)    -10 ps (20 ps of buffer at FF less 30)
 ``eg_*``                                           500 ps             -10 ps
 slot, reset, events             282 ps                                -10 ps
 ring                            4 ns               4 ns               0

@@ -41,3 +41,7 @@ define equivalence_job
 	cd $(realpath $(1))/equiv && $(PINNED) eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 endef
+
+# proof that a mutant of one module changes nothing after a reset:
+# MUTANT_EQUIVALENCE WORK TOP CLOCKS RESET GOLDEN_FILES... -- MUTANT_FILES...
+MUTANT_EQUIVALENCE = $(PINNED) tools/mutant_equivalence.sh

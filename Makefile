@@ -100,3 +100,12 @@ bumps: $(BAG_TOP_BUILD)/3_pdn.odb
 .PHONY: ci
 ci:
 	python3 scripts/ci.py
+
+# proofs that surviving mutants change no output, and the same check on its bad inputs
+.PHONY: mutant_proofs mutant_proofs_on
+mutant_proofs:
+	python3 scripts/mutant_proofs.py --equivalence '$(MUTANT_EQUIVALENCE)' --pin '$(PINNED)'
+
+mutant_proofs_on:
+	python3 scripts/mutant_proofs.py --equivalence '$(MUTANT_EQUIVALENCE)' --pin '$(PINNED)' --bad \
+	  --only $(CASE) --build build/selftest/mutant_proofs

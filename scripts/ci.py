@@ -19,6 +19,7 @@ STEPS = [
     ("withdrawn_macro", ["make", "withdrawn_macro"]),
     ("four_state", ["make", "four_state"]),
     ("scan_shift", ["make", "scan_shift"]),
+    ("mutant_proofs", ["make", "mutant_proofs"]),
     ("own_checks_fail", ["python3", "scripts/selftest.py"]),
 ]
 

@@ -318,6 +318,16 @@ def ir_spread_one_bump():
     return ["make", "-s", "ir_spread", f"IR_SPREAD_ARGS=--bumps {path} --build {WORK / 'ir_spread'}"]
 
 
+def mutant_changes_output():
+    # a mutant of the counters' pad gate that loses pad events: the equivalence proof must refuse it
+    return ["make", "-s", "mutant_proofs_on", "CASE=bad_counters_pad_gate_off"]
+
+
+def invariant_false():
+    # an invariant that destination 1's tail never moves: the invariant proof must refuse it
+    return ["make", "-s", "mutant_proofs_on", "CASE=bad_packer_tail_fixed"]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
@@ -329,6 +339,8 @@ CASES = [
     ("IR sum, 3.1% on VSS over the two levels", ir_over_sum),
     ("pin table check, two ingress pins of ports 3 and 4 swapped", pins_swapped),
     ("memory remap check, a partition macro renamed", remap_macro_renamed),
+    ("mutant proofs, a mutant that loses pad events", mutant_changes_output),
+    ("mutant proofs, a false invariant on destination 1's tail", invariant_false),
 ]
 
 # cases that need the sign-off outputs of both levels and the hand-off views, run after them (--signoff)

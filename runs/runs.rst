@@ -58,6 +58,7 @@ r25d  n/a      bag_top       route          +16.4     0          -10.3       not
 r25e  n/a      bag_top       slack only     +10.4     0          +5.6        not read    0      n/a
 r25   6710713  bag_port      sign-off       +14.1     0          +6.7        not read    0      4,920 (56.4%)
 r25   6710713  bag_top       sign-off       +10.4     0          +5.6        not read    0      4,663 (66.5%)
+r26   0c439ed  both          mutant proofs  n/a       n/a        n/a         n/a         n/a    n/a
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -83,6 +84,9 @@ checkout.
 r25a to r25e and r25 have one record, "r25: the register tree's root, the arms' repeaters and the closing
 run". r25a to r25e are working builds of the top, r25d's figure the layout tool's own after its ECO round;
 r25e's scripts were committed at ``6710713``, and r25 is ``make signoff`` from a clean checkout of it.
+
+r26 is ``make mutant_proofs``, the proofs for two of the mutants that survive the sign-off mutant check; its
+record is "r26: proofs for two surviving mutants".
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

@@ -64,7 +64,12 @@ Four survivors remain argued as in r22's record and not proved:
   write enable; that needs a proof across the ingress, packer and buffer with two copies of the state, which
   was not attempted;
 - the partition's ``rtl/bag_ring_node.sv:101``, ``ring_reset`` stuck at 0 in ``capture | ring_reset``: the
-  argument holds only for core resets of the specified minimum length, which a proof would have to assume;
+  argument holds only for core resets of the specified minimum length, which a proof would have to assume. A
+  first attempt, two copies of the ring node (design and mutant) from a start of zeros with every input free
+  (SymbiYosys, not committed), found a difference after eight steps through inputs that the block never gives:
+  a port number that changes between clock edges, ``scan_en`` rising in the functional mode, no ring reset at
+  power-up, and resets shorter than their minimum lengths. A proof needs the block's real inputs there, with
+  the minimum reset lengths, as assumptions, which were not written;
 - the top's ``rtl/bag_ring_node.sv:274``, ``send_index == 0`` inverted in port 1's ``out_first``: it would show
   at the partition, where the ring input is free, and is hidden only by the internal ring's traffic at the top,
   so a proof needs the whole top.

@@ -139,3 +139,28 @@ The hand-off check's largest difference is still on the upper bits of ``ig0_tdat
 Those inputs' port nets run up to 90 um from the die edge to their port buffers (19 fF), which the view
 can only present as a load on the chip's driver, while sign-off times them as a resistive wire; the
 difference is 5.2 ps against the check's 6 ps bound, with 0.8 ps to spare.
+
+Release runs
+------------
+
+The sign-off command was run with ``--release`` on r25's outputs (the build of the clean checkout), once for
+each level, against r25's recorded figures in ``runs/signoff.csv``:
+
+======== ======== ================================================== =======
+Level    Commit   Result                                             Time
+======== ======== ================================================== =======
+bag_top  f9cb9e7  SIGNOFF FAIL on ``record`` alone: the recorded     91 min
+                  figures were still r24's (cell area 4,998.5 um2
+                  against 4,663.4 um2); every other check passed
+bag_top  c159da4  SIGNOFF PASS, 30 passed                            93 min
+bag_port d30c9ab  SIGNOFF PASS, 29 passed                            44 min
+======== ======== ================================================== =======
+
+No sign-off input changed between ``c159da4`` and ``d30c9ab`` (the commits between them add the mutant proofs
+and their records). The report lines::
+
+    PASS  drc          3 of 3 items passed, 5303 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bag_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -274,37 +274,43 @@ synthesis step provable for the equivalence check. The top's spine pipeline (r03
 Floorplan
 ---------
 
-The outline frozen at RTL freeze is 664.2 x 332.1 um (2:1) for the die and 138.672 x 126.36 um for a
-partition. Both floorplans still derive their outlines, the partition's from its synthesized area and the
-top's from the partition's abstract, so when the partition's ingress budget moved to 570 ps its synthesis came
-out slightly smaller and its core lost one row. The closing layouts (runs r16, r22 and r25) are 663.12 x
-331.56 um at the top (219,864 um2) and 138.51 x 126.09 um for a partition, inside the frozen outlines. The eight partitions sit
-in two rows of four, all in orientation R0, with 10.8 um channels between neighbours and a 40.5 um spine
-between the rows. Column ``c`` holds port ``2c`` in the south row and ``2c+1`` in the north row, so the ingress
-pin groups (south edge) and egress pin groups (north edge) run in port order from west to east. The lower left
-corners of the partitions in runs r16, r22 and r25 are:
+The outline was frozen at RTL freeze: 664.2 x 332.1 um (2:1) for the die and 138.672 x 126.36 um for a
+partition. Both floorplans are built on exactly these figures, and nothing in them follows the synthesized area
+(until run r25 both derived their outlines from it, and the closing layouts were 663.12 x 331.56 um and 138.51 x
+126.09 um). Each level's core lies 1.08 um inside its die.
+
+The top's figures follow from the outline once. Across the core of 662.04 um, the west margin takes 69.552 um,
+the four partition columns 138.672 um each with 10.8 um channels between them, and the east margin 5.4 um. Up
+the core of 329.94 um, the south and north port margins take 18.36 um each, the two partition rows 126.36 um
+each and the spine between them 40.5 um. The eight partitions sit in two rows of four, all in orientation R0.
+Column ``c`` holds port ``2c`` in the south row and ``2c+1`` in the north row, so the ingress pin groups (south
+edge) and egress pin groups (north edge) run in port order from west to east. A column steps 149.472 um, and
+the lower left corners of the partitions are:
 
 ======== ============= ============= =========================================================
-Column   South row     North row     Notes
+Column   South row     North row     Lower left corner x
 ======== ============= ============= =========================================================
-0        ``u_port0``   ``u_port1``   at x = 70.2 um
-1        ``u_port2``   ``u_port3``   at x = 219.51 um
-2        ``u_port4``   ``u_port5``   at x = 368.82 um
-3        ``u_port6``   ``u_port7``   at x = 518.13 um
+0        ``u_port0``   ``u_port1``   70.632 um
+1        ``u_port2``   ``u_port3``   220.104 um
+2        ``u_port4``   ``u_port5``   369.576 um
+3        ``u_port6``   ``u_port7``   519.048 um
 ======== ============= ============= =========================================================
 
-The south row stands at y = 19.44 um and the north row at y = 186.03 um. The south and north port margins are
-18.36 um tall. A port's pins take half of its column's edge but reach across the whole partition, so up to
-about 350 wires cross one line of the margin; at 8.64 um the router could not clear them. The west margin (69.6
-um) holds the slot timer, schedule and ring master with the spine west of column 0's middle, by the slot-timing
-and ring pins. Each column's slot broadcast and counters sit in the spine at that column. The top's supply
-bumps form an array of 37.3 um pitch for each rail, four to a column step, over the M9 straps.
+The south row stands at y = 19.44 um and the north row at y = 186.3 um. Every corner lies on the top's
+placement grid, so the partitions' rows continue the top's. A port's pins take half of its column's edge but
+reach across the whole partition, so up to about 350 wires cross one line of a port margin; at 8.64 um the
+router could not clear them. The west margin holds the slot timer, schedule and ring master with the spine west
+of column 0's middle, by the slot-timing and ring pins. Each column's slot broadcast and counters sit in the
+spine at that column. The top's supply bumps form an array of 37.368 um pitch for each rail, four to a column
+step, over the M9 straps.
 
-Each partition core is 136.35 x 124.2 um, sized for 52% of cells and macros from the synthesized area (4,324
-um2 of cells at scan size and 4,494 um2 of macros). The sixteen macros (8.36 x 33.6 um, pins on one long edge
-on M4) form a centred block of two rows, bank 0 south and bank 1 north, each row four face-to-face pairs whose
-pins share a 6 um channel. Ingress pins are on the south edge and egress pins on the north edge, each in bit
-order, and the clock, reset, slot, ring, event and scan pins sit together at the middle of the west edge.
+A partition's core is 136.512 x 124.2 um (2,528 sites by 460 rows). Its cells at scan size (4,301 um2) and its
+macros (4,494 um2) fill 51.9% of it at the floorplan, against the planned 52%. The sixteen macros (8.36 x 33.6
+um, pins on one long edge on M4) form a block of two rows, bank 0 south and bank 1 north, each row four
+face-to-face pairs whose pins share a 6 um channel. The block stands 21.006 um from the core's west edge, where
+its macros have routed clean since run r22, which is 0.09 um west of the core's centre. Ingress pins are on the
+south edge and egress pins on the north edge, each in bit order, and the clock, reset, slot, ring, event and scan
+pins sit together at the middle of the west edge.
 
 Partitions route on M1 to M6. A third of the M6 tracks over a partition (bands of 1.8 um in every 5.4 um) stay
 free for the top's crossing wires, which run on M6 and M7. The partition also keeps its own M6 off 0.6 um along
@@ -331,8 +337,8 @@ column of three 2 um M9 straps under each column of bumps. Each bump feeds the s
 the earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on
 VSS (run r16).
 
-All eight partitions meet the grid in the same place. The M7 straps come 28 pairs to a column step (149.31
-um in run r25), and the M9 columns and their bumps four to a step, so that every partition's centre lies
+All eight partitions meet the grid in the same place. The M7 straps come 28 pairs to a column step (149.472
+um), and the M9 columns and their bumps four to a step, so that every partition's centre lies
 midway between a VSS and a VDD strap and between a VSS and a VDD bump column. With the 5.4 um and 40 um of the earlier grid the
 straps and bumps fell differently on each column, and the same partition read 8.5 to 18.6 mV (run r22).
 

@@ -14,7 +14,21 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# area to place
+# outline
+# The outline was frozen at RTL freeze: a die of 138.672 x 126.36 um with its core 1.08 um inside
+# (2,528 sites by 460 rows). Synthesis no longer sizes it.
+set site_width 0.054
+set row_height 0.270
+set margin 1.08
+set die_width 138.672
+set die_height 126.36
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# starting utilization
 # Flops are counted at the size of the scan cells that replace them after this step.
 set cell_area 0.0
 set macro_area 0.0
@@ -29,22 +43,8 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-
-# core and die
-# The core is 0.91 as high as it is wide, as in the plan, and sized for 52% of cells and macros.
-set utilization 0.52
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / 0.91) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%% (planned 52%%)" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # burst buffer macros
@@ -57,7 +57,11 @@ set channel 6.048
 set pair_gap 1.08
 set pair_width [expr {2 * $macro_width + $channel}]
 set block_width [expr {4 * $pair_width + 3 * $pair_gap}]
-set block_x [expr {$margin + $site_width * round(($core_width - $block_width) / 2 / $site_width)}]
+
+# The block stands 389 sites (21.006 um) east of the core's edge, where its mirrored macros routed clean
+# in runs r22 and r25. Centred on the frozen core it would stand 1.7 sites further east, which moves
+# their pin edges against the M5 tracks.
+set block_x [expr {$margin + 389 * $site_width}]
 
 # The M4 pins sit on tracks only where the macro's y is a multiple of 0.048 um from the die's edge, and
 # the rows need a multiple of 0.27 um from the core's edge, 1.08 um further in. Both hold on multiples

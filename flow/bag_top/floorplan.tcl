@@ -1,4 +1,4 @@
-# bag_top floorplan: outline from the partition's abstract, partitions, spine units and pins
+# bag_top floorplan: the frozen outline, partitions, spine units and pins
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BAG_TOP_BUILD)
@@ -20,50 +20,38 @@ link_design bag_top
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
-set row_height 0.27
-
-# Round a length up to a whole number of steps.
-proc whole {length step} {
-  expr {ceil($length / $step - 1e-6) * $step}
-}
 
 # partition size
+# The partition's outline was frozen with the die's. Its abstract must match it exactly, since the
+# partition origins below are written for it.
 set partition [$db findMaster bag_port]
-set partition_width [expr {double([$partition getWidth]) / $dbu}]
-set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set partition_width 138.672
+set partition_height 126.36
+if {[$partition getWidth] != round($partition_width * $dbu) || [$partition getHeight] != round($partition_height * $dbu)} {
+  error "floorplan: the partition's abstract is [expr {[$partition getWidth] / double($dbu)}] x [expr {[$partition getHeight] / double($dbu)}] um, not the frozen $partition_width x $partition_height um"
+}
 
-# margins
+# outline
+# The die of 664.2 x 332.1 um (2:1) was frozen at RTL freeze, with its core 1.08 um inside. Across the
+# core, 69.552 um of west margin, four partitions with 10.8 um channels between them and 5.4 um of east
+# margin fill the 662.04 um. Up it, the 18.36 um port margins, the two rows and the 40.5 um spine fill
+# the 329.94 um.
+#
 # The south and north margins hold the port buffers and the fan-out from the edge pins to the nearer
 # row's pins. A port's pins take half its column's edge but reach across the whole partition, so up to
 # about 350 wires cross one line of the margin. At 8.64 um the router could not clear the pins (run
-# r09); 18.36 um gives the M2, M4 and M6 tracks for them with a third to spare. The west margin takes the clock, reset, ring, slot-timing and scan pins, and together
-# with the spine west of column 0's middle it holds the top's west-end units. In the spine alone they
-# sat on the crossing wires of column 0, which turn there, and global routing overflowed. Channels
-# stay under the 12 um of the plan.
+# r09); 18.36 um gives the M2, M4 and M6 tracks for them with a third to spare. The west margin takes
+# the clock, reset, ring, slot-timing and scan pins, and together with the spine west of column 0's
+# middle it holds the top's west-end units. In the spine alone they sat on the crossing wires of
+# column 0, which turn there, and global routing overflowed.
+set die_margin 1.08
+set die_width 664.2
+set die_height 332.1
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
+set west_margin 69.552
 set channel 10.8
 set port_margin 18.36
-set west_margin 30.24
-set east_margin 5.4
-set least_spine 40.5
-set die_margin 1.08
-
-# outline
-# The die is kept at 2:1. With the planned partition the width binds, and the height left over goes to
-# the spine, which holds the top's own logic.
-set row_length [expr {4 * $partition_width + 3 * $channel}]
-set core_width [whole [expr {$west_margin + $row_length + $east_margin}] $site_width]
-set core_height [whole [expr {2 * $port_margin + 2 * $partition_height + $least_spine}] $row_height]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-if {$die_width < 2 * $die_height} {
-  set core_width [whole [expr {2 * $die_height - 2 * $die_margin}] $site_width]
-  set die_width [expr {$core_width + 2 * $die_margin}]
-} else {
-  set core_height [whole [expr {$die_width / 2 - 2 * $die_margin}] $row_height]
-  set die_height [expr {$core_height + 2 * $die_margin}]
-}
-set west_margin [expr {$core_width - $row_length - $east_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
@@ -73,7 +61,7 @@ source $platform/openRoad/make_tracks.tcl
 # Column c holds port 2c in the south row and port 2c+1 in the north row, all in R0, so that every
 # partition takes ingress on its south edge and sends egress from its north edge.
 set south_y [expr {$die_margin + $port_margin}]
-set north_y [expr {$die_margin + $core_height - $port_margin - [whole $partition_height $row_height]}]
+set north_y [expr {$die_margin + $core_height - $port_margin - $partition_height}]
 set column_left {}
 set ports 0
 foreach inst [$block getInsts] {
@@ -82,7 +70,7 @@ foreach inst [$block getInsts] {
     error "floorplan: partition [$inst getName] is not one of u_port0 to u_port7"
   }
   set column [expr {$port / 2}]
-  set x [expr {$die_margin + [whole [expr {$west_margin + $column * ($partition_width + $channel)}] $site_width]}]
+  set x [expr {$die_margin + $west_margin + $column * ($partition_width + $channel)}]
   set y [expr {$port % 2 ? $north_y : $south_y}]
   place_inst -name [$inst getName] -location [list $x $y] -orientation R0 -status FIRM
   dict set column_left $column $x

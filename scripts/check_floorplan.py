@@ -14,6 +14,8 @@ LEFS = [
 ]
 
 MACRO = "fakeregfile_128x64"
+DIE = (0.0, 0.0, 138.672, 126.36)
+CORE = (1.08, 1.08, 137.592, 125.28)
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_RANGE = (5.5, 6.5)
@@ -146,6 +148,16 @@ class Check:
         if not condition:
             self.failures.append(message)
         return condition
+
+
+def check_outline(check, design, label):
+    """Die and core against the outline frozen at RTL freeze, to the database unit."""
+    core = floorplan_core(design)
+    print("%s: die (%.3f %.3f) (%.3f %.3f) um, core (%.3f %.3f) (%.3f %.3f) um" % ((label,) + tuple(design["die"]) + core))
+    check.expect(all(abs(a - b) < 0.0005 for a, b in zip(design["die"], DIE)),
+                 "%s: die is not the frozen (%.3f %.3f) (%.3f %.3f) um" % ((label,) + DIE))
+    check.expect(all(abs(a - b) < 0.0005 for a, b in zip(core, CORE)),
+                 "%s: core is not the frozen (%.3f %.3f) (%.3f %.3f) um" % ((label,) + CORE))
 
 
 def check_utilization(check, floorplan, cells):
@@ -392,8 +404,11 @@ def main():
 
     cells = read_lef(LEFS)
     check = Check()
-    check_utilization(check, read_def(arguments.floorplan), cells)
+    floorplan = read_def(arguments.floorplan)
+    check_outline(check, floorplan, "floorplan")
+    check_utilization(check, floorplan, cells)
     placed = read_def(arguments.placed)
+    check_outline(check, placed, "placement")
     check_macros(check, placed, cells)
     check_pins(check, placed)
     check_layers(check, placed, arguments.flow)

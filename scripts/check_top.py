@@ -15,6 +15,13 @@ PORTS = 8
 CHANNEL_LIMIT = 12.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.1
+
+# the outline frozen at RTL freeze
+DIE = (0.0, 0.0, 664.2, 332.1)
+CORE = (1.08, 1.08, 663.12, 331.02)
+PARTITION_SIZE = (138.672, 126.36)
+ORIGINS = {port: (70.632 + (port // 2) * 149.472, 186.3 if port % 2 else 19.44) for port in range(8)}
+ROW_HEIGHT = 0.27
 EDGE_TOLERANCE = 0.5
 TOP_SIGNAL_LAYER = "M7"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -80,6 +87,15 @@ def read_def(path, vias):
         raise Unreadable("no UNITS or DIEAREA")
     scale = float(units.group(1))
     design = {"die": [float(value) / scale for value in die.groups()], "components": {}, "pins": {}}
+    rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", content, re.M)
+    if not rows:
+        raise Unreadable("no ROW statements")
+    design["core"] = [
+        min(float(x) for x, _, _, _ in rows) / scale,
+        min(float(y) for _, y, _, _ in rows) / scale,
+        max(float(x) + int(count) * int(step) for x, _, count, step in rows) / scale,
+        max(float(y) for _, y, _, _ in rows) / scale + ROW_HEIGHT,
+    ]
 
     for entry in section(content, "COMPONENTS").split(";"):
         found = re.search(r"-\s+(\S+)\s+(\S+)", entry)
@@ -210,6 +226,28 @@ def check_partitions(table, design, size):
     inside = all(die[0] <= x and die[1] <= y and x + width <= die[2] and y + height <= die[3]
                  for x, y, _ in place.values())
     table.add("partitions inside the die", "all inside" if inside else "some partition crosses the die edge", inside)
+
+
+def check_outline(table, design, size):
+    """Die, core, partition size and partition origins against the frozen figures, to the database unit."""
+    def same(a, b):
+        return all(abs(x - y) < 0.0005 for x, y in zip(a, b))
+
+    table.add("die (%.3f %.3f) (%.3f %.3f) um" % DIE, "(%.3f %.3f) (%.3f %.3f)" % tuple(design["die"]),
+              same(design["die"], DIE))
+    table.add("core (%.3f %.3f) (%.3f %.3f) um" % CORE, "(%.3f %.3f) (%.3f %.3f)" % tuple(design["core"]),
+              same(design["core"], CORE))
+    table.add("partition %.3f x %.3f um" % PARTITION_SIZE, "%.3f x %.3f" % size, same(size, PARTITION_SIZE))
+    place = {name: value[1:3] for name, value in design["components"].items() if value[0] == PARTITION}
+    moved = []
+    for port, origin in sorted(ORIGINS.items()):
+        found = place.get("u_port%d" % port)
+        if found is None or found[0] is None or not same(found, origin):
+            moved.append("u_port%d at %s" % (port, "nowhere" if found is None or found[0] is None
+                                                 else "(%.3f, %.3f)" % found))
+    table.add("partition origins at x %s um, y %.2f and %.2f um" % (
+                  " ".join("%.3f" % ORIGINS[2 * column][0] for column in range(4)), ORIGINS[0][1], ORIGINS[1][1]),
+              "all eight" if not moved else ", ".join(moved[:3]), not moved)
 
 
 def port_of(name):
@@ -377,6 +415,7 @@ def main():
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     table.add("die about %.0f:1 (%.1f to %.1f)" % (ASPECT, ASPECT - ASPECT_TOLERANCE, ASPECT + ASPECT_TOLERANCE),
               "%.3f:1" % aspect, abs(aspect - ASPECT) <= ASPECT_TOLERANCE)
+    check_outline(table, design, size)
     check_partitions(table, design, size)
     check_pins(table, design)
     check_scan_pins(table, design, size)

@@ -64,24 +64,34 @@ def chain_cut():
     return ["make", "-s", "scan_shift_on", f"DEF={path}", f"BUILD_CHECK={WORK / 'scan_shift'}"]
 
 
+def die_narrower():
+    # the placed partition's die loses one site on its east edge
+    text = PLACED.read_text()
+    found = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    narrower = found.group(0).replace(f"( {found.group(3)} ", f"( {int(found.group(3)) - 54} ", 1)
+    path = WORK / "die_narrower.def"
+    path.write_text(text.replace(found.group(0), narrower, 1))
+    return ["python3", "scripts/check_floorplan.py", "--def", str(path), "--floorplan", str(FLOORPLAN)]
+
+
 PARTITION_SIZE = (138.672, 126.36)
-TOP_DIE = (624.888, 312.66)
+TOP_DIE = (664.2, 332.1)
 
 
-def top_stand_in(name, column_shift=0.0, pin_to_north=None):
-    """A small top DEF with the planned floorplan and every pin, checked clean before the fault goes in."""
+def top_stand_in(name, column_shift=0.0, pin_to_north=None, die_shrink=0.0):
+    """A small top DEF with the frozen floorplan and every pin, checked clean before the fault goes in."""
     folder = WORK / "top"
     folder.mkdir(exist_ok=True)
     lef = folder / "bag_port.lef"
     lef.write_text("VERSION 5.8 ;\nMACRO bag_port\n  CLASS BLOCK ;\n  SIZE %.3f BY %.3f ;\nEND bag_port\nEND LIBRARY\n"
                    % PARTITION_SIZE)
 
-    def write(path, shift, moved):
+    def write(path, shift, moved, shrink):
         components = []
         for port in range(8):
             column = port // 2
-            x = 31.32 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
-            y = 9.72 if port % 2 == 0 else 176.58
+            x = 70.632 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
+            y = 19.44 if port % 2 == 0 else 186.3
             components.append(f"    - u_port{port} bag_port + FIXED ( {round(x * 1000)} {round(y * 1000)} ) N ;")
 
         ingress = [("tdata", 512), ("tkeep", 64), ("tuser", 18), ("tvalid", 0), ("tlast", 0), ("tready", 0)]
@@ -101,7 +111,7 @@ def top_stand_in(name, column_shift=0.0, pin_to_north=None):
         # partition chains: column 0 on the west edge, the others beside their column
         for port in range(8):
             column = port // 2
-            left = 31.32 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
+            left = 70.632 + column * (PARTITION_SIZE[0] + 10.8) + (shift if column else 0.0)
             chains = [f"scan_{kind}[{5 + 6 * port + chain}]" for chain in range(6) for kind in ("in", "out")]
             for index, pin in enumerate(chains):
                 if column == 0:
@@ -119,18 +129,20 @@ def top_stand_in(name, column_shift=0.0, pin_to_north=None):
                         f"        + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;")
         path.write_text("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN bag_top ;\n"
                         "UNITS DISTANCE MICRONS 1000 ;\n"
-                        f"DIEAREA ( 0 0 ) ( {round(TOP_DIE[0] * 1000)} {round(TOP_DIE[1] * 1000)} ) ;\n"
+                        f"DIEAREA ( 0 0 ) ( {round((TOP_DIE[0] - shrink) * 1000)} {round(TOP_DIE[1] * 1000)} ) ;\n"
+                        "ROW ROW_0 asap7sc7p5t 1080 1080 N DO 12260 BY 1 STEP 54 0 ;\n"
+                        "ROW ROW_1221 asap7sc7p5t 1080 330750 FS DO 12260 BY 1 STEP 54 0 ;\n"
                         f"COMPONENTS 8 ;\n" + "\n".join(components) + "\nEND COMPONENTS\n"
                         f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
 
     # the fault must be the only thing that the check finds
     clean = folder / "clean.def"
-    write(clean, 0.0, None)
+    write(clean, 0.0, None, 0.0)
     command = ["python3", "scripts/check_top.py", "--def", str(clean), "--lef", str(lef)]
     if subprocess.run(command, cwd=ROOT, stdout=subprocess.DEVNULL).returncode != 0:
         raise SystemExit(f"selftest: the clean top stand-in fails, see {' '.join(command)}")
     path = folder / f"{name}.def"
-    write(path, column_shift, pin_to_north)
+    write(path, column_shift, pin_to_north, die_shrink)
     return ["python3", "scripts/check_top.py", "--def", str(path), "--lef", str(lef)]
 
 
@@ -141,6 +153,10 @@ def top_channel_wide():
 
 def top_pin_on_north():
     return top_stand_in("pin_on_north", pin_to_north="ig5_tvalid")
+
+
+def top_die_narrower():
+    return top_stand_in("die_narrower", die_shrink=0.054)
 
 
 def slvt_over_limit():
@@ -330,11 +346,13 @@ def invariant_false():
 
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
+    ("floorplan check, a die one site narrower", die_narrower),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
     ("four-state check, a clock gate enable without its reset term", gate_without_reset),
     ("scan shift check, a flop cut out of its chain", chain_cut),
     ("top floorplan check, a 14 um channel", top_channel_wide),
     ("top floorplan check, an ingress pin on the north edge", top_pin_on_north),
+    ("top floorplan check, a die one site narrower", top_die_narrower),
     ("SLVT check, half the partition's cells renamed to SLVT", slvt_over_limit),
     ("IR sum, 3.1% on VSS over the two levels", ir_over_sum),
     ("pin table check, two ingress pins of ports 3 and 4 swapped", pins_swapped),

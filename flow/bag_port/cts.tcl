@@ -49,6 +49,37 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 24
 report_cts
 
+# tree buffers off the macro block
+# The rows between the macros take their supply through few via stacks. The tree builder put its
+# first-level buffers (BUFx16f and BUFx6f) at their sinks' centre, in a channel of bank 1, and sign-off
+# read 0.58% of drop on VDD there against 0.5% (run r27a). Every buffer of clk_core's own tree above
+# the leaves that lands inside the block moves to the row beside the block's nearer edge. The gated
+# trees stay: their sinks are the read registers in the channels, and moved, they came 60 ps late and
+# took the partition's mean arrival with them.
+set dbu [$block getDbUnitsPerMicron]
+set block_box {1e9 1e9 -1e9 -1e9}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set block_box [list [expr {min([lindex $block_box 0], [$box xMin])}] [expr {min([lindex $block_box 1], [$box yMin])}] \
+    [expr {max([lindex $block_box 2], [$box xMax])}] [expr {max([lindex $block_box 3], [$box yMax])}]]
+}
+set keep_out [expr {round(1.0 * $dbu)}]
+lassign $block_box block_x0 block_y0 block_x1 block_y1
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_core [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $block_x0 || $x > $block_x1 || $y < $block_y0 || $y > $block_y1} continue
+  if {$block_y1 - $y < $y - $block_y0} {
+    set y [expr {$core_y + int(ceil(double($block_y1 + $keep_out - $core_y) / $row_height)) * $row_height}]
+  } else {
+    set y [expr {$core_y + int(floor(double($block_y0 - $keep_out - $core_y) / $row_height)) * $row_height - $row_height}]
+  }
+  $inst setLocation $x $y
+  puts "cts: [$inst getName] moved off the macro block to y [expr {$y / double($dbu)}]"
+}
+
 # early macro branch
 # The macros must see clk_core at least 40 ps before the registers that drive them at FF, so that
 # their 50 ps hold needs no delay cells there. The register tree reaches its leaves in five or six
@@ -79,7 +110,6 @@ proc clock_pin_position {inst pin} {
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk_core] getNet]
 set banks {}
 set block_north -1e9

@@ -99,8 +99,36 @@ set_net_routing -layers M6-M7 [get_nets $scan_nets]
 # global placement
 global_placement -timing_driven -density 0.6
 
-# output crossing buffers in the spine
+# port buffers at their pins
+# Placed freely, the south row's ingress buffers sat up to 90 um from their pins, and that port wire,
+# which the top's timing view can give only as a load, put the view 5.2 ps from sign-off (run r25).
+# The buffers of the south row's ingress and the north row's egress are moved to the row at their pin's
+# edge, right at the pin, and the legalizer packs them into the rows next to it. The crossing ports keep
+# their buffers where the placer put them: held at the pins, the crossings' jogs from the pins' x to the
+# partition pins' x went to M6 in the spine, and detailed routing still had 50,000 violations after five
+# passes (run r27a).
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ig|eg)([0-7])_} [$bterm getName] -> side port]} continue
+  if {($side eq "ig") == ($port % 2 == 1)} continue
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {$side eq "ig" ? [$core yMin] : [$core yMax] - $row_height}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$core xMin] + ($pin_x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved port buffers moved to their pins"
+
+# output crossing buffers in the spine
 set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
 set crossing_nets {}
 set count 0

@@ -3,9 +3,9 @@
 # Detailed routing leaves the partitions' port registers later or earlier than the alignment on global
 # routes aimed at, and not by the same amount in both halves of the branch: in run r21 the eastern half
 # landed 13 ps before the western, and the southern row stood up to 48.9 ps before the top's mean. Here
-# each half's last two delay cells, the buffers that the alignments put on its arm, and the arm's two
-# repeaters are sized again on extracted wires until the half's port registers straddle the top's mean
-# at SS and FF alike. The cells keep their
+# each half's last two delay cells, the buffers that the alignments put on its arm, the arm's two
+# repeaters and its southern pins' repeaters are sized again on extracted wires until the half's port
+# registers straddle the top's mean at SS and FF alike. The cells keep their
 # place, so only their own nets are routed again.
 #
 # This session times the partitions by their views, whose clock tree path reads about 40 ps more
@@ -70,11 +70,6 @@ proc half_offsets {half corner mean} {
   return $offsets
 }
 
-proc midrange {offsets} {
-  set sorted [lsort -real $offsets]
-  expr {([lindex $sorted 0] + [lindex $sorted end]) / 2.0}
-}
-
 # earliest and latest port register of a half in a flat session
 proc window {offsets half} {
   set rows [lrange $offsets [expr {4 * $half}] [expr {4 * $half + 3}]]
@@ -123,9 +118,16 @@ foreach corner {ss ff} {
   set mean($corner) [top_mean $corner]
 }
 
-# sizing of each half's delay cells
-# Each choice moves the half's window at SS and FF by as much as it moves the half's clock pins here. The
-# choice with the smallest worst edge at either corner is taken, and each cell changed costs 0.5 ps.
+# sizing of each half's clock cells
+# Each choice moves every partition's port registers at SS and FF by as much as it moves that partition's
+# clock pin here. The choice with the smallest worst edge of the half's window at either corner is
+# taken, and each cell changed costs 0.5 ps. The southern pins' repeaters are sized together, as one
+# choice: a weaker repeater delays the southern row at SS about twice as much as at FF, which lifts the
+# window's early edge at SS and leaves its late edge at FF, the northern row's, where it was. Sign-off's
+# parasitics put the late edge 4.3 ps later at SS and 2.4 ps later at FF than this session's do, and the
+# early edge 0.6 and 1.2 ps earlier (run r25), so each edge is judged that much wider.
+set signoff_late {SS 5.0 FF 3.0}
+set signoff_early {SS 1.0 FF 2.0}
 set changed {}
 foreach half {0 1} {
   set delay_cells [lrange [arm_delay_cells $half] end-1 end]
@@ -133,38 +135,52 @@ foreach half {0 1} {
     error "eco: the arm of half $half has no delay cell to size"
   }
   set repeaters [list partition_clock_arm${half}1 partition_clock_arm${half}2]
-  set cells [concat $delay_cells $repeaters]
+  set south [list partition_clock_south[expr {2 * $half}] partition_clock_south[expr {2 * $half + 1}]]
+  set cells [concat $delay_cells $repeaters $south]
   set original [lmap cell $cells { [[ord::get_db_block] findInst $cell] getMaster }]
   set original [lmap master $original { $master getName }]
   foreach corner {ss ff} {
-    set start($corner) [midrange [half_offsets $half $corner $mean($corner)]]
+    set start($corner) [half_offsets $half $corner $mean($corner)]
   }
-  lassign [window $flat_before(SS) $half] ss_earliest ss_latest
-  lassign [window $flat_before(FF) $half] ff_earliest ff_latest
+  set ports [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]]
   set best ""
   set choices {}
   foreach delay_choice [master_choices $delay_cells $clock_masters] {
     foreach repeater_choice [master_choices $repeaters $repeater_masters] {
-      lappend choices [concat $delay_choice $repeater_choice]
+      foreach south_master $repeater_masters {
+        lappend choices [concat $delay_choice $repeater_choice $south_master $south_master]
+      }
     }
   }
   foreach choice $choices {
     foreach cell $cells master $choice {
       replace_cell $cell $master
     }
-    set ss_shift [expr {[midrange [half_offsets $half ss $mean(ss)]] - $start(ss)}]
-    set ff_shift [expr {[midrange [half_offsets $half ff $mean(ff)]] - $start(ff)}]
-    set edge [tcl::mathfunc::max [expr {$ss_latest + $ss_shift}] [expr {-$ss_earliest - $ss_shift}] \
-      [expr {$ff_latest + $ff_shift}] [expr {-$ff_earliest - $ff_shift}]]
+    set edges {}
+    foreach corner {SS FF} {
+      set now [half_offsets $half [string tolower $corner] $mean([string tolower $corner])]
+      set earliest 1e9
+      set latest -1e9
+      foreach port $ports offset $now first $start([string tolower $corner]) {
+        lassign [lindex $flat_before($corner) $port] flat_offset flat_earliest flat_latest
+        set earliest [expr {min($earliest, $flat_earliest + $offset - $first)}]
+        set latest [expr {max($latest, $flat_latest + $offset - $first)}]
+      }
+      lappend edges [expr {$latest + [dict get $signoff_late $corner]}] [expr {-$earliest + [dict get $signoff_early $corner]}]
+      set window($corner) [list $earliest $latest]
+    }
+    set edge [tcl::mathfunc::max {*}$edges]
     set changes [llength [lmap master $choice old $original { if {$master eq $old} continue; set master }]]
     set score [expr {$edge + 0.5 * $changes}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $choice $edge $ss_shift $ff_shift]
+      set best [list $score $choice $edge $window(SS) $window(FF)]
     }
   }
-  lassign $best score choice edge ss_shift ff_shift
-  puts $clock_report [format "half %d: window at SS %.1f to %.1f ps, at FF %.1f to %.1f ps; sizing moves it %.1f ps at SS and %.1f ps at FF, worst edge %.1f ps" \
-    $half $ss_earliest $ss_latest $ff_earliest $ff_latest $ss_shift $ff_shift $edge]
+  lassign $best score choice edge ss_window ff_window
+  lassign [window $flat_before(SS) $half] ss_earliest ss_latest
+  lassign [window $flat_before(FF) $half] ff_earliest ff_latest
+  puts $clock_report [format "half %d: window at SS %.1f to %.1f ps, at FF %.1f to %.1f ps; after sizing %.1f to %.1f ps and %.1f to %.1f ps, worst edge at sign-off %.1f ps" \
+    $half $ss_earliest $ss_latest $ff_earliest $ff_latest {*}$ss_window {*}$ff_window $edge]
   foreach cell $cells master $choice old $original {
     replace_cell $cell $master
     if {$master ne $old} {

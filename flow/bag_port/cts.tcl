@@ -49,13 +49,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 24
 report_cts
 
-# tree buffers off the macro block
-# The rows between the macros take their supply through few via stacks. The tree builder put its
-# first-level buffers (BUFx16f and BUFx6f) at their sinks' centre, in a channel of bank 1, and sign-off
-# read 0.58% of drop on VDD there against 0.5% (run r27a). Every buffer of clk_core's own tree above
-# the leaves that lands inside the block moves to the row beside the block's nearer edge. The gated
-# trees stay: their sinks are the read registers in the channels, and moved, they came 60 ps late and
-# took the partition's mean arrival with them.
+# tree buffers beside the channel straps
+# The tree builder puts clk_core's first-level buffers at their sinks' centre, which lies in a channel of
+# the macro block, and there a row takes its supply from one M5 strap pair. With a BUFx16f 3.3 um along
+# the rail from the strap, the rail alone dropped 2.9 mV and the partition 0.58% on VDD against 0.5%
+# (run r27a). Moved 28 um north out of the block, the buffers put the ingress port registers 20 ps after
+# the egress ones (run r27c). So each buffer of clk_core's own tree above the leaves that lands in the
+# block moves along its row only, until it stands under the nearest VDD strap of its channel.
 set dbu [$block getDbUnitsPerMicron]
 set block_box {1e9 1e9 -1e9 -1e9}
 foreach inst $macros {
@@ -63,21 +63,40 @@ foreach inst $macros {
   set block_box [list [expr {min([lindex $block_box 0], [$box xMin])}] [expr {min([lindex $block_box 1], [$box yMin])}] \
     [expr {max([lindex $block_box 2], [$box xMax])}] [expr {max([lindex $block_box 3], [$box yMax])}]]
 }
-set keep_out [expr {round(1.0 * $dbu)}]
 lassign $block_box block_x0 block_y0 block_x1 block_y1
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_y [[$block getCoreArea] yMin]
+set straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    set strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set over_macro 0
+    foreach inst $macros {
+      set macro [$inst getBBox]
+      if {$strap_x > [$macro xMin] - $dbu && $strap_x < [$macro xMax] + $dbu} { set over_macro 1 }
+    }
+    if {!$over_macro} {
+      lappend straps [list $strap_x [$box yMin] [$box yMax]]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*_clk_core [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$x < $block_x0 || $x > $block_x1 || $y < $block_y0 || $y > $block_y1} continue
-  if {$block_y1 - $y < $y - $block_y0} {
-    set y [expr {$core_y + int(ceil(double($block_y1 + $keep_out - $core_y) / $row_height)) * $row_height}]
-  } else {
-    set y [expr {$core_y + int(floor(double($block_y0 - $keep_out - $core_y) / $row_height)) * $row_height - $row_height}]
+  set nearest ""
+  foreach strap $straps {
+    lassign $strap strap_x strap_y0 strap_y1
+    if {$y < $strap_y0 || $y > $strap_y1} continue
+    if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
   }
-  $inst setLocation $x $y
-  puts "cts: [$inst getName] moved off the macro block to y [expr {$y / double($dbu)}]"
+  if {$nearest eq ""} {
+    error "cts: no VDD strap on M5 crosses [$inst getName]"
+  }
+  $inst setLocation [expr {[$box xMin] + $nearest - $x}] [$box yMin]
+  puts [format "cts: %s moved %.2f um along its row to the VDD strap at x %.2f" [$inst getName] \
+    [expr {($nearest - $x) / double($dbu)}] [expr {$nearest / double($dbu)}]]
 }
 
 # early macro branch

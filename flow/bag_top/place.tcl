@@ -102,22 +102,21 @@ global_placement -timing_driven -density 0.6
 # port buffers at their pins
 # Placed freely, the south row's ingress buffers sat up to 90 um from their pins, and that port wire,
 # which the top's timing view can give only as a load, put the view 5.2 ps from sign-off (run r25).
-# The buffers of the south row's ingress and the north row's egress are moved to the row at their pin's
-# edge, right at the pin, and the legalizer packs them into the rows next to it. The crossing ports keep
-# their buffers where the placer put them: held at the pins, the crossings' jogs from the pins' x to the
-# partition pins' x went to M6 in the spine, and detailed routing still had 50,000 violations after five
-# passes (run r27a).
+# The south row's ingress buffers are moved to the bottom row, right at their pins, and the legalizer
+# packs them into the rows next to it. The other ports keep their buffers where the placer put them.
+# Held at the pins, the crossings' jogs from the pins' x to the partition pins' x went to M6 in the
+# spine, and detailed routing still had 50,000 violations after five passes (run r27a). The north row's
+# egress buffers held at the north edge left the partition's own output cells, some of them hold
+# buffers, to drive that jog, and flat timing missed setup at those outputs by up to 23.6 ps (run r27b).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(ig|eg)([0-7])_} [$bterm getName] -> side port]} continue
-  if {($side eq "ig") == ($port % 2 == 1)} continue
+  if {![regexp {^ig([0-7])_} [$bterm getName] -> port] || $port % 2} continue
   set pin [$bterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {$side eq "ig" ? [$core yMin] : [$core yMax] - $row_height}]
+  set y [$core yMin]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     set width [[$inst getMaster] getWidth]

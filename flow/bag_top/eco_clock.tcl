@@ -124,10 +124,11 @@ foreach corner {ss ff} {
 # taken, and each cell changed costs 0.5 ps. The southern pins' repeaters are sized together, as one
 # choice: a weaker repeater delays the southern row at SS about twice as much as at FF, which lifts the
 # window's early edge at SS and leaves its late edge at FF, the northern row's, where it was. Sign-off's
-# parasitics put the late edge 4.3 ps later at SS and 2.4 ps later at FF than this session's do, and the
-# early edge 0.6 and 1.2 ps earlier (run r25), so each edge is judged that much wider.
-set signoff_late {SS 5.0 FF 3.0}
-set signoff_early {SS 1.0 FF 2.0}
+# parasitics put the late edge up to 4.3 ps later at SS and 2.4 ps later at FF than this session's do
+# (run r25), and the early edge up to 2.3 ps earlier at SS and 2.1 ps earlier at FF (run r27b), so each
+# edge is judged that much wider.
+set signoff_late {SS 4.5 FF 2.5}
+set signoff_early {SS 2.5 FF 2.5}
 set changed {}
 foreach half {0 1} {
   set delay_cells [lrange [arm_delay_cells $half] end-1 end]

@@ -4,19 +4,19 @@ bag_port,bench_port_gbps,544
 bag_port,bench_slot_latency,8
 bag_port,bench_workload_from_ns,26891
 bag_port,bench_workload_to_ns,46981
-bag_port,cell_area_um2,4919.77
-bag_port,core_area_um2,16897.9
-bag_port,die_area_um2,17464.7
+bag_port,cell_area_um2,5015
+bag_port,core_area_um2,16954.8
+bag_port,die_area_um2,17522.6
 bag_port,excepted_endpoints,15508
 bag_port,exceptions,9
-bag_port,hold_slack_ns,0.006661
+bag_port,hold_slack_ns,0.008868
 bag_port,max_delays_ns,10.9412
 bag_port,period_ns,0.94118
-bag_port,power_mw,99.4024
-bag_port,setup_slack_ns,0.014077
+bag_port,power_mw,99.4732
+bag_port,setup_slack_ns,0.005203
 bag_port,synth_cells,22346
 bag_port,timed_endpoints,40024
-bag_port,wire_length_um,235273
+bag_port,wire_length_um,235338
 bag_top,bench_payload_gbps,1092
 bag_top,bench_port_gbps,544
 bag_top,bench_slot_latency,8

@@ -140,3 +140,34 @@ sizes each arm's two repeaters, which sets the two halves apart by the few ps th
 Both levels give SIGNOFF PASS (top setup +10.4 ps, hold +5.6 ps), flat timing passes in both modes at both
 corners with the port registers at -26.2 to +22.1 ps of the top's mean at SS and -8.2 to +29.8 ps at FF, and
 every own check passes. The FF edge has 0.2 ps to spare.
+
+Review of the closing layouts against the frozen outline
+--------------------------------------------------------
+
+Release 1.4 (run r25) was read against the specification's Floorplan section and against its own margins.
+
+===== ======== ==================================================== ================================================ ================================
+ID    Severity Failing case                                         Fix                                              Covered by
+===== ======== ==================================================== ================================================ ================================
+G1    serious  The layouts were not on the outline frozen at RTL    Both floorplans are written on the frozen        floorplan checks of both
+               freeze: 663.12 x 331.56 um and 138.51 x 126.09 um,   figures, the partition origins and margins       levels, each seen to fail on a
+               since both floorplans sized them from synthesis, and derived once in the specification; the checks   die one site narrower; r27f
+               each budget change moved the abstract, its pins,     hold die, core and origins exactly
+               the partition origins, the bumps and the pin tables
+G2    serious  The port registers met the 30 ps window at FF with   The ECO stage judges each window edge widened    open: flat timing has not run
+               0.2 ps to spare, while the layout tool's parasitics  by the larger disagreement seen, models each     on a frozen-outline top since
+               and sign-off's disagreed by 4 to 9 ps on those       partition's own shift, and also sizes the        the change (r27b missed it by
+               clock paths                                          southern pins' repeaters                         4.4 ps)
+G3    minor    The hand-off check's largest difference, 5.24 ps     None yet: held at their pins, the buffers left   open
+               against 6 ps, came from port wires of up to 90 um    the top unrouted on the frozen outline (r27a,
+               ahead of the south row's ingress buffers, which a    r27e)
+               chip-level run with the view cannot see
+G4    serious  On the frozen outline the partition dropped 0.58%    The tree's first-level buffers move along their  partition sign-off ir, r27f
+               on VDD against 0.5%: the tree builder put its        row to the channel's VDD strap; moved out of
+               first-level BUFx16f in a macro channel, 3.3 um       the block instead, they put the ingress port
+               along the rail from the channel's one strap          registers 20 ps after the egress ones (r27c)
+G5    serious  On the frozen outline the top's detailed routing     None yet; recorded in run record r27             open
+               leaves 45 to 73 shorts on M7 at the southern
+               partitions' pin edge (r27e to r27g), where the
+               global router saw no overflow
+===== ======== ==================================================== ================================================ ================================

@@ -294,5 +294,9 @@ empty. The items below are margins to keep and limits of the kit, the macro mode
   against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The
   top's count includes 9,080 port buffers, the spine buffers of the crossings and 8,867 hold cells, many of
   them in the shift mode's chains.
-- The outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze (664.2 x 332.1
-  and 138.672 x 126.36 um), since the floorplans still derive them from the synthesized area.
+- Release 1.4's outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze
+  (664.2 x 332.1 and 138.672 x 126.36 um), since its floorplans derived them from the synthesized area. The
+  floorplans now build on the frozen outline, and the generated pin tables and the bump list give the pins and
+  bumps on it; they differ from release 1.4's layout by the partitions' shift (0.43 to 0.92 um east, the
+  northern row 0.27 um north). The chip should be planned on the frozen outline and these tables. The top on
+  the frozen outline does not yet route clean (run r27), so no release on it has been made.

@@ -140,6 +140,12 @@ through one via stack there (1.3% of static drop, run r08). So every clock buffe
 pair of rails, four rows from the next, and bank 1's buffer sits just north of the macro block. Bank 0's pins
 face bank 1 across a gap without rows, so its buffer sits in a channel 16 rows below them.
 
+The register tree's own first-level buffers land at their sinks' centre, which lies in a channel of the macro
+block, and one of them is a ``BUFx16f``. Left 3.3 um along the rail from the channel's strap, it dropped 0.58%
+on VDD (run r27a). Each buffer of ``clk_core``'s own tree above the leaves that lands in the block therefore
+moves along its row to stand under the channel's VDD strap. Moving them out of the block instead makes the tree
+feed one half first, and put the egress port registers 20 ps before the ingress ones (run r27c).
+
 At the top, the partitions' ``clk_core`` pins are fed by an H-tree built by hand along the spine. A chain of
 three repeaters brings the clock port's net to the middle of the spine. From there one arm runs to each half,
 the buffer midway between two columns drives one buffer on the spine in the channel west of each column, and
@@ -164,14 +170,17 @@ Routing moves the halves apart and the views misstate where the port registers l
 carries 10 to 25% more wire capacitance than the eastern at every stage, so the eastern partitions came out
 13 ps earlier, and the view's clock tree path reads about 40 ps more insertion than the partition's netlist
 gives. In run r21 the southern row so landed up to 48.9 ps before the top's mean at SS. The ECO stage
-therefore measures each half's port registers in flat sessions of the routed top at SS and FF, sizes the
-last two delay cells on that half's arm (BUFx2 to HB4xp67) and the arm's two repeaters (BUFx10 to BUFx16f) so
-that the half's window is centred on the top's mean at both corners, and routes their nets again. The
-repeaters give the steps of a few ps that one delay cell's masters cannot (run r25). The partitions' branch
-is mostly wire and the register tree mostly cells, so the two scale differently from FF to SS. On the routed
-top of run r25, aligned at SS, the partitions' port registers stood about 30 ps later against the top's mean at
-FF than at SS before the sizing, which therefore weighs both corners. In run r25 flat timing puts the port
-registers at -26.2 to +22.1 ps of the top's mean at SS and -8.2 to +29.8 ps at FF, within the 30 ps.
+therefore measures each partition's port registers in flat sessions of the routed top at SS and FF, sizes the
+last two delay cells on each half's arm (BUFx2 to HB4xp67), the arm's two repeaters and the half's two southern
+pin repeaters (BUFx10 to BUFx16f) so that the half's window is centred on the top's mean at both corners, and
+routes their nets again. The repeaters give the steps of a few ps that one delay cell's masters cannot (run
+r25). The partitions' branch is mostly wire and the register tree mostly cells, so the two scale differently
+from FF to SS. On the routed top of run r25, aligned at SS, the partitions' port registers stood about 30 ps
+later against the top's mean at FF than at SS before the sizing, which therefore weighs both corners. A weaker
+southern pin repeater delays the southern row about twice as much at SS as at FF, so it lifts the window's
+early edge at SS, the southern row's, and leaves its late edge at FF, the northern row's. Sign-off's
+parasitics and the layout tool's disagree on these clock paths by up to 4.3 ps on the late edge and 2.3 ps on
+the early edge (runs r25 and r27b), so the sizing judges each edge widened by that much.
 
 Resets
 ------
@@ -299,7 +308,11 @@ Column   South row     North row     Lower left corner x
 The south row stands at y = 19.44 um and the north row at y = 186.3 um. Every corner lies on the top's
 placement grid, so the partitions' rows continue the top's. A port's pins take half of its column's edge but
 reach across the whole partition, so up to about 350 wires cross one line of a port margin; at 8.64 um the
-router could not clear them. The west margin holds the slot timer, schedule and ring master with the spine west
+router could not clear them. The port buffers are placed freely within their margin. Placed freely, the south
+row's ingress buffers sit up to 90 um from their pins, and that port wire put the top's timing view 5.2 ps from
+sign-off (run r25). Held at their pins, all the buffers moved the crossings' jogs onto M6 in the spine (run
+r27a), the north row's egress buffers left the partitions' output cells to drive their jogs (run r27b), and the
+south row's ingress buffers alone still left the top unrouted (run r27e). The west margin holds the slot timer, schedule and ring master with the spine west
 of column 0's middle, by the slot-timing and ring pins. Each column's slot broadcast and counters sit in the
 spine at that column. The top's supply bumps form an array of 37.368 um pitch for each rail, four to a column
 step, over the M9 straps.

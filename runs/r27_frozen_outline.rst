@@ -33,7 +33,8 @@ r27b   only the south row's ingress and the north       top routed with no viola
        row's egress buffers held at their pins          +3.0 ps; flat timing fails: setup -23.6 ps at ``eg3_data``,
                                                         port registers at -34.4 to +9.1 ps at SS
 r27c   partition tree's first-level buffers moved       partition ir passes (0.43%), setup +1.9 ps; each
-       28 um north, out of the macro block              partition's port registers spread over 26 ps
+       28 um north, out of the macro block              partition's port registers spread over 26 ps; top: 97
+                                                        shorts on M7 left by detailed routing
 r27d   the same buffers moved 3 um along their row      partition ir 0.43% and 0.40%, setup +5.2 ps, hold +8.9 ps
        to the channel's VDD strap
 r27e   ``make signoff`` from a clean checkout of        partition as r27d; top: detailed routing left 45 shorts on
@@ -45,6 +46,8 @@ r27f   ``make signoff`` from a clean checkout of        partition SIGNOFF PASS (
 r27g   r27f's top from the route stage, with the        72 shorts on M7 and 1 on M6 at the same edge
        south row's ingress and the north row's egress
        wires held to M2 to M6
+r27h   as r27g, the south row's ingress wires held to   96 violations left at the same edge (67 on M7), stopped;
+       M2 to M5, 7 threads                              a trial only, its thread count differs from the flow's
 ====== ================================================ ==============================================================
 
 r27a held every port buffer of the top at its pin. The crossing ports (the northern row's ingress and the
@@ -95,12 +98,16 @@ northern partition's crossing, for example ``net1396`` (``u_port2/ig_tdata[283]`
       3 at ( 593.41 19.19 ) - ( 594.53 19.56 ): more nets than tracks
     [WARNING DRT-9910] 61 violations are left after 5 rounds; this call does not close the route.
 
-The global router reported no overflow in either run. r27b, whose partition was r27a's, routed clean with the
+r27c's top, built on the partition with its first-level clock buffers moved north, had already left 97 such
+shorts after detailed routing and 222 violations after its routed repair, which was not read until after r27e
+had started. The global router reported no overflow in any of these runs. r27b, whose partition was r27a's, routed clean with the
 same floorplan, and so did release 1.4 on the derived outline; r27d's partition differs from r27a's in its
 abstract's obstructions near that edge (its M5 strip over the pins reaches 0.94 um into the partition against
 0.66 um, and its M6 comes within 0.70 um of the edge against 0.77 um). That may leave the top fewer ways to
 reach the pins from M6, but it has not been shown. Holding the southern row's own ingress wires to M2 to M6
-(r27g) did not clear the edge. Both runs were stopped before their ECO stage, so the ECO stage's new clock
+(r27g) did not clear the edge: the global router kept them off M7, but the detailed router still took each
+of them from one M6 track to the next by a short M7 jog at the edge (``net1376`` rises on M7 from y = 19.28 to
+19.536 um), where the crossings run. Holding them to M2 to M5 (r27h) left 96 violations there. Both runs were stopped before their ECO stage, so the ECO stage's new clock
 sizing has run only on r27c's top, which was stopped after the sizing had finished without error, and it has not
 been through sign-off.
 
@@ -139,8 +146,12 @@ Global router overflow          0                        0
 The setup margin is the ingress checks behind ``ig_tkeep`` at their 570 ps budget. With the same logic and only
 the first-level clock buffers moved, sign-off gave +14.1, +1.9 and +5.2 ps for them in r27a, r27c and r27d, and
 the layout tool -14.5 ps for the southern variant of r27c. The recorded figures in ``runs/signoff.csv`` are
-r27f's for the partition; the top's are still r25's. A release run of the partition on r27f's outputs was
-started at ``60a8702``.
+r27f's for the partition; the top's are still r25's. The sign-off command with ``--release`` on r27f's outputs
+and against those figures, at ``60a8702``, gave SIGNOFF PASS for the partition (29 passed, 27 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1037 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bag_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run
 -------

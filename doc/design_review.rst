@@ -167,8 +167,8 @@ G4    serious  On the frozen outline the partition dropped 0.58%    The tree's f
                first-level BUFx16f in a macro channel, 3.3 um       the block instead, they put the ingress port
                along the rail from the channel's one strap          registers 20 ps after the egress ones (r27c)
 G5    serious  On the frozen outline the top's detailed routing     None yet; recorded in run record r27             open
-               leaves 45 to 97 violations, most of them shorts on
-               M7, at the southern partitions' pin edge (r27c,
-               r27e to r27h), where the global router saw no
+               leaves 45 to 102 violations, most of them shorts
+               on M7, at the southern partitions' pin edge (r27c,
+               r27e to r27i), where the global router saw no
                overflow
 ===== ======== ==================================================== ================================================ ================================

@@ -48,6 +48,8 @@ r27g   r27f's top from the route stage, with the        72 shorts on M7 and 1 on
        wires held to M2 to M6
 r27h   as r27g, the south row's ingress wires held to   96 violations left at the same edge (67 on M7), stopped;
        M2 to M5, 7 threads                              a trial only, its thread count differs from the flow's
+r27i   r27f with the partition's M6 kept off 1.2 um     partition setup +11.4 ps (layout tool); top: 102 shorts
+       along its south edge instead of 0.6 um           on M7 at the same edge in the last pass, stopped
 ====== ================================================ ==============================================================
 
 r27a held every port buffer of the top at its pin. The crossing ports (the northern row's ingress and the
@@ -107,7 +109,8 @@ abstract's obstructions near that edge (its M5 strip over the pins reaches 0.94 
 reach the pins from M6, but it has not been shown. Holding the southern row's own ingress wires to M2 to M6
 (r27g) did not clear the edge: the global router kept them off M7, but the detailed router still took each
 of them from one M6 track to the next by a short M7 jog at the edge (``net1376`` rises on M7 from y = 19.28 to
-19.536 um), where the crossings run. Holding them to M2 to M5 (r27h) left 96 violations there. Both runs were stopped before their ECO stage, so the ECO stage's new clock
+19.536 um), where the crossings run. Holding them to M2 to M5 (r27h) left 96 violations there, and giving the top 1.2 um of M6 inside the southern
+partitions' edge for its pin landings, against 0.6 um (r27i), left 102. Both runs were stopped before their ECO stage, so the ECO stage's new clock
 sizing has run only on r27c's top, which was stopped after the sizing had finished without error, and it has not
 been through sign-off.
 

@@ -70,6 +70,7 @@ r27f  127bf26  bag_port      sign-off       +5.2      0          +8.9        0  
 r27f  127bf26  bag_top       route          n/a       n/a        n/a         0           61     n/a
 r27g  n/a      bag_top       route          n/a       n/a        n/a         0           73     n/a
 r27h  n/a      bag_top       route          n/a       n/a        n/a         0           96     n/a
+r27i  n/a      bag_top       route          n/a       n/a        n/a         0           102    n/a
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -99,12 +100,12 @@ r25e's scripts were committed at ``6710713``, and r25 is ``make signoff`` from a
 r26 is ``make mutant_proofs``, the proofs for two of the mutants that survive the sign-off mutant check; its
 record is "r26: proofs for two surviving mutants".
 
-r27a to r27h have one record, "r27: both levels on the frozen outline". r27a to r27d, r27g and r27h are working
-builds between ``7b4b476`` and ``5b6ee76``, each with the sign-off checks named in its row, and r27c's and
-r27d's rows are the partition's slack, power and ir checks alone. r27e and r27f are ``make signoff`` from a
-clean checkout of the commit shown; the tops of r27a, r27c and r27e to r27h were stopped in or after detailed
-routing with the count of router violations shown. From r25 on, the Overflow column is the global router's
-final overflow, read from the route stage's log.
+r27a to r27i have one record, "r27: both levels on the frozen outline". r27a to r27d and r27g to r27i are
+working builds of trial edits on commits between ``7b4b476`` and ``a03e690``, each with the sign-off checks
+named in its row, and r27c's and r27d's rows are the partition's slack, power and ir checks alone. r27e and r27f
+are ``make signoff`` from a clean checkout of the commit shown; the tops of r27a, r27c and r27e to r27i were
+stopped in or after detailed routing with the count of router violations shown. From r25 on, the Overflow column
+is the global router's final overflow, read from the route stage's log.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

@@ -34,6 +34,29 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Signals up to M7, the clock on M4 to M7. Over the partitions only the free M6 bands and M7 are open.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# M6 at the southern row's pin edge
+# The southern partitions' ingress pins sit on every fourth M5 track of their south edge and are reached
+# from below, while the northern row's ingress wires cross that edge on M7 on their way north. Left free,
+# the router turned those crossings on M6 right at the edge, in the last 1.5 um of the port margin and in
+# the 0.6 um strip that the partition keeps free of M6, so that the southern ingress wires found no track
+# there to reach their pins: detailed routing left 45 to 102 shorts on M7 along y = 19.2 to 19.7 um (runs
+# r27c and r27e to r27i). M6 is closed to the top over that band, so the crossings turn further south and
+# each southern ingress wire comes up to its pin on the lower layers (trial r27j: no violation left).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set south_row 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "bag_port"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] != round(19.44 * $dbu)} continue
+  odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [expr {[$box yMin] - round(1.5 * $dbu)}] \
+    [$box xMax] [expr {[$box yMin] + round(0.6 * $dbu)}]
+  incr south_row
+}
+if {$south_row != 4} {
+  error "route: found $south_row partitions on the southern row, not 4"
+}
+
 # global route
 set report $build/route_timing.txt
 global_route -congestion_report_file $build/congestion.rpt -verbose

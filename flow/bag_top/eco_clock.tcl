@@ -109,6 +109,34 @@ set clock_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_
   HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repeater_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set clock_report [open $build/eco_clock.txt w]
+# port paths of each partition before sizing
+# The arm's cells sit on no path of the top's own registers, so a choice that moves a partition's clock pin
+# by d moves the slack of the paths into that partition by +d and of the paths out of it by -d, at each
+# corner. Setup at SS and hold at FF of those paths are read once here and moved so for every choice.
+proc port_slack {port check scene direction} {
+  with_output_to_variable text {
+    if {$direction eq "to"} {
+      set ends [list -from [get_clocks clk_core] -to [get_cells u_port$port]]
+    } else {
+      set ends [list -from [get_cells u_port$port] -to [get_clocks clk_core]]
+    }
+    report_checks -path_delay $check -scenes $scene {*}$ends -format end -group_path_count 1 -digits 2
+  }
+  set worst ""
+  foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} {
+    error "eco: no $check paths $direction u_port$port in scene $scene"
+  }
+  return $worst
+}
+for {set port 0} {$port < 8} {incr port} {
+  set port_setup($port) [list [port_slack $port max ss to] [port_slack $port max ss from]]
+  set port_hold($port) [list [port_slack $port min ff to] [port_slack $port min ff from]]
+  puts $clock_report [format "u_port%d before sizing: setup at SS %.1f ps in, %.1f ps out; hold at FF %.1f ps in, %.1f ps out" \
+    $port {*}$port_setup($port) {*}$port_hold($port)]
+}
 
 # flat windows before sizing
 foreach corner {SS FF} {
@@ -127,8 +155,15 @@ foreach corner {ss ff} {
 # parasitics put the late edge up to 4.3 ps later at SS and 2.4 ps later at FF than this session's do
 # (run r25), and the early edge up to 2.3 ps earlier at SS and 2.1 ps earlier at FF (run r27b), so each
 # edge is judged that much wider.
+# The choice must also leave the partitions' port paths their timing. In run r28 the smallest worst edge
+# took the northern partitions 3.6 ps earlier at SS, and the northern ingress, which crosses a southern
+# partition, missed setup at sign-off by 0.04 ps, since the ECO round cannot buffer a wire over a
+# partition. So each ps by which the worst port path falls short of the ECO round's margins (setup at SS,
+# hold at FF) counts as twice a ps of window edge, and no choice may put an edge past 27 ps while some
+# choice keeps every edge inside it.
 set signoff_late {SS 4.5 FF 2.5}
 set signoff_early {SS 2.5 FF 2.5}
+set edge_cap 27.0
 set changed {}
 foreach half {0 1} {
   set delay_cells [lrange [arm_delay_cells $half] end-1 end]
@@ -168,20 +203,28 @@ foreach half {0 1} {
         set latest [expr {max($latest, $flat_latest + $offset - $first)}]
       }
       lappend edges [expr {$latest + [dict get $signoff_late $corner]}] [expr {-$earliest + [dict get $signoff_early $corner]}]
+      set shift($corner) [lmap offset $now first $start([string tolower $corner]) { expr {$offset - $first} }]
       set window($corner) [list $earliest $latest]
     }
     set edge [tcl::mathfunc::max {*}$edges]
     set changes [llength [lmap master $choice old $original { if {$master eq $old} continue; set master }]]
-    set score [expr {$edge + 0.5 * $changes}]
+    set port_margin 1e9
+    foreach port $ports ss_now $shift(SS) ff_now $shift(FF) {
+      lassign $port_setup($port) setup_in setup_out
+      lassign $port_hold($port) hold_in hold_out
+      set port_margin [expr {min($port_margin, $setup_in + $ss_now - $setup_margin, $setup_out - $ss_now - $setup_margin,
+        $hold_in - $ff_now - $hold_margin, $hold_out + $ff_now - $hold_margin)}]
+    }
+    set score [expr {$edge + 0.5 * $changes + 2.0 * max(0.0, -$port_margin) + ($edge > $edge_cap ? 1000.0 : 0.0)}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $choice $edge $window(SS) $window(FF)]
+      set best [list $score $choice $edge $window(SS) $window(FF) $port_margin]
     }
   }
-  lassign $best score choice edge ss_window ff_window
+  lassign $best score choice edge ss_window ff_window port_margin
   lassign [window $flat_before(SS) $half] ss_earliest ss_latest
   lassign [window $flat_before(FF) $half] ff_earliest ff_latest
-  puts $clock_report [format "half %d: window at SS %.1f to %.1f ps, at FF %.1f to %.1f ps; after sizing %.1f to %.1f ps and %.1f to %.1f ps, worst edge at sign-off %.1f ps" \
-    $half $ss_earliest $ss_latest $ff_earliest $ff_latest {*}$ss_window {*}$ff_window $edge]
+  puts $clock_report [format "half %d: window at SS %.1f to %.1f ps, at FF %.1f to %.1f ps; after sizing %.1f to %.1f ps and %.1f to %.1f ps, worst edge at sign-off %.1f ps; worst port path %.1f ps over the round's margin" \
+    $half $ss_earliest $ss_latest $ff_earliest $ff_latest {*}$ss_window {*}$ff_window $edge $port_margin]
   foreach cell $cells master $choice old $original {
     replace_cell $cell $master
     if {$master ne $old} {

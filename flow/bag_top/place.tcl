@@ -99,8 +99,38 @@ set_net_routing -layers M6-M7 [get_nets $scan_nets]
 # global placement
 global_placement -timing_driven -density 0.6
 
-# output crossing buffers in the spine
+# port buffers at their pins
+# Placed freely, the south row's ingress buffers sat up to 70 um from their pins (run r28), and that port
+# wire, which the top's timing view can give only as a load, put the view 7.0 ps from sign-off, against
+# the hand-off check's bound of 6 ps (5.2 ps in run r25). The south row's ingress buffers are moved to the
+# bottom row, right at their pins, and the legalizer packs them into the rows next to it; the jog from
+# the pin's x to the partition pin's x is then driven by the buffer. The other ports keep their buffers
+# where the placer puts them. Held at the pins, the crossings' jogs went to M6 in the spine, and detailed
+# routing still had 50,000 violations after five passes (run r27a). The north row's egress buffers held at
+# the north edge left the partition's own output cells, some of them hold buffers, to drive that jog, and
+# flat timing missed setup at those outputs by up to 23.6 ps (run r27b). The south row's ingress buffers
+# alone held left shorts at the southern partitions' pin edge (run r27e), which the route
+# stage's M6 keep-out there now clears.
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ig([0-7])_} [$bterm getName] -> port] || $port % 2} continue
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [$core yMin]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$core xMin] + ($pin_x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "place: $moved port buffers moved to their pins"
+
+# output crossing buffers in the spine
 set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2.0 / $dbu}]
 set crossing_nets {}
 set count 0

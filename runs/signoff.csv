@@ -22,16 +22,16 @@ bag_top,bench_port_gbps,544
 bag_top,bench_slot_latency,8
 bag_top,bench_workload_from_ns,26891
 bag_top,bench_workload_to_ns,46981
-bag_top,cell_area_um2,4663.44
-bag_top,core_area_um2,217720
-bag_top,die_area_um2,219864
+bag_top,cell_area_um2,4714.34
+bag_top,core_area_um2,218433
+bag_top,die_area_um2,220581
 bag_top,excepted_endpoints,9196
 bag_top,exceptions,15
-bag_top,hold_slack_ns,0.005643
-bag_top,max_delays_ns,21.835
+bag_top,hold_slack_ns,0.005275
+bag_top,max_delays_ns,21.9181
 bag_top,period_ns,0.94118
-bag_top,power_mw,802.285
-bag_top,setup_slack_ns,0.010386
+bag_top,power_mw,803.72
+bag_top,setup_slack_ns,0.013071
 bag_top,synth_cells,15099
 bag_top,timed_endpoints,40324
-bag_top,wire_length_um,1.40623e+06
+bag_top,wire_length_um,1.40288e+06

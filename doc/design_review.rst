@@ -144,31 +144,39 @@ every own check passes. The FF edge has 0.2 ps to spare.
 Review of the closing layouts against the frozen outline
 --------------------------------------------------------
 
-Release 1.4 (run r25) was read against the specification's Floorplan section and against its own margins.
+Release 1.4 (run r25) was read against the specification's Floorplan section and against its own margins (G1 to
+G3); G4 to G6 were found in the runs on the frozen outline (run record r27).
 
 ===== ======== ==================================================== ================================================ ================================
 ID    Severity Failing case                                         Fix                                              Covered by
 ===== ======== ==================================================== ================================================ ================================
 G1    serious  The layouts were not on the outline frozen at RTL    Both floorplans are written on the frozen        floorplan checks of both
                freeze: 663.12 x 331.56 um and 138.51 x 126.09 um,   figures, the partition origins and margins       levels, each seen to fail on a
-               since both floorplans sized them from synthesis, and derived once in the specification; the checks   die one site narrower; r27f
-               each budget change moved the abstract, its pins,     hold die, core and origins exactly
-               the partition origins, the bumps and the pin tables
-G2    serious  The port registers met the 30 ps window at FF with   The ECO stage judges each window edge widened    open: flat timing has not run
-               0.2 ps to spare, while the layout tool's parasitics  by the larger disagreement seen, models each     on a frozen-outline top since
-               and sign-off's disagreed by 4 to 9 ps on those       partition's own shift, and also sizes the        the change (r27b missed it by
-               clock paths                                          southern pins' repeaters                         4.4 ps)
-G3    minor    The hand-off check's largest difference, 5.24 ps     None yet: held at their pins, the buffers left   open
-               against 6 ps, came from port wires of up to 90 um    the top unrouted on the frozen outline (r27a,
-               ahead of the south row's ingress buffers, which a    r27e)
-               chip-level run with the view cannot see
+               since both floorplans sized them from synthesis,     derived once in the specification; the checks    die one site narrower; r27f
+               and each budget change moved the abstract, its       hold die, core and origins exactly
+               pins, the partition origins, the bumps and the pin
+               tables
+G2    serious  The port registers met the 30 ps window at FF with   The ECO stage judges each window edge widened    r30 flat timing: met, -21.1 to
+               0.2 ps to spare, while the layout tool's parasitics  by the larger disagreement seen, models each     +18.3 ps at SS and +4.1 to
+               and sign-off's disagreed by 4 to 9 ps on those       partition's own shift, and also sizes the        +29.97 ps at FF; the few ps of
+               clock paths                                          southern pins' repeaters                         margin asked for are not
+                                                                                                                     reached (open)
+G3    minor    The hand-off check's largest difference, 5.24 ps     The south row's ingress buffers stand at their   r30 hand-off check, largest
+               against 6 ps, came from port wires of up to 90 um    pins, which routes once G5 is fixed; placed      difference 3.10 ps
+               ahead of the south row's ingress buffers, which a    freely they sat 70 um away and the check failed
+               chip-level run with the view cannot see              at 7.01 ps (r28)
 G4    serious  On the frozen outline the partition dropped 0.58%    The tree's first-level buffers move along their  partition sign-off ir, r27f
                on VDD against 0.5%: the tree builder put its        row to the channel's VDD strap; moved out of
                first-level BUFx16f in a macro channel, 3.3 um       the block instead, they put the ingress port
                along the rail from the channel's one strap          registers 20 ps after the egress ones (r27c)
-G5    serious  On the frozen outline the top's detailed routing     None yet; recorded in run record r27             open
-               leaves 45 to 102 violations, most of them shorts
-               on M7, at the southern partitions' pin edge (r27c,
-               r27e to r27i), where the global router saw no
-               overflow
+G5    serious  On the frozen outline the top's detailed routing     M6 is closed to the top from 1.5 um below the    r27j, r28 and r30: no router
+               leaves 45 to 102 violations, most of them shorts     south row's pin edge to 0.6 um inside it, so     violation, global router
+               on M7, at the southern partitions' pin edge (r27c,   the northern ingress wires turn south of it and  overflow 0
+               r27e to r27i), where the global router saw no        each southern ingress wire reaches its pin from
+               overflow                                             below
+G6    serious  The ECO stage's clock sizing took the smallest       The sizing reads setup at SS and hold at FF of   r30 sign-off slack
+               window edge and moved the northern partitions 12.6   each partition's port paths, moves them with     (+13.1 ps) and flat timing
+               to 13.5 ps earlier at SS, and the northern ingress,  each choice and charges each ps short of the     (+14.5 ps)
+               which crosses a southern partition unbuffered,       ECO round's margins twice; no edge may pass 27
+               missed setup at sign-off by 0.04 ps (r28)            ps where some choice stays inside
 ===== ======== ==================================================== ================================================ ================================

@@ -1,7 +1,7 @@
 Shangqiu-BAG integration notes
 ==============================
 
-Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 663.12 x 331.56 um in ASAP7. It holds eight copies of
+Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 664.2 x 332.1 um in ASAP7, the outline frozen at RTL freeze. It holds eight copies of
 the port partition ``bag_port`` (``u_port0`` to ``u_port7``, each with sixteen ``fakeregfile_128x64`` macros) in
 two rows of four around a central spine, with the schedule, slot timer, counters and ring station in the spine.
 Each port takes one 512-bit AXI4-Stream word per cycle from the packet processor and sends framed bursts to the TX
@@ -10,10 +10,8 @@ and a controller on the 100 MHz register ring configures the block. What the blo
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r25, ``make signoff`` from a clean checkout of commit ``6710713``, where they name
-it, and otherwise from run r16 (a clean checkout of ``f26f365``, the top's sign-off run again at ``dd99a6f``).
-Between the two the top's power grid above M6 and its bumps, its clock tree's root, its ECO stage and the
-partitions' clock sizing changed, and with them the top's layout. The partition of r25 is that of r16 and r22.
+Figures below come from run r30 (release 1.5), ``make signoff`` from a clean checkout of commit ``6777c3a``,
+where they name it. Run r30 is the first on the frozen outline; the partition of r30 is that of r27f and r28.
 
 Clocks
 ------
@@ -39,18 +37,18 @@ reverse.
 ======================= ======== ======== ======== ============================================
 Mean arrival            SS       TT       FF       Source
 ======================= ======== ======== ======== ============================================
-``clk_core``, top       624.7 ps 474.8 ps 388.8 ps r25, sign-off clocks check
-``clk_ring``, top       538.5 ps 410.0 ps 336.8 ps r25, same
-``clk_core``, partition 252.3 ps 182.8 ps 145.5 ps r16, inside one partition from its own pin
+``clk_core``, top       617.4 ps 464.0 ps 376.5 ps r30, sign-off clocks check
+``clk_ring``, top       636.3 ps 476.2 ps 385.0 ps r30, same
+``clk_core``, partition 246.7 ps 178.8 ps 142.6 ps r30, inside one partition from its own pin
 ======================= ======== ======== ======== ============================================
 
 The top's insertion at FF is 0.62 of that at SS, so a chip tree with another ratio matches it at one corner only.
 The difference at the other corners comes out of the port budgets in the same way as any other offset.
 
-The top's registers that meet the ports lie within 16.7 ps of the mean at SS (r25, port skew, against 47 ps).
+The top's registers that meet the ports lie within 33.2 ps of the mean at SS (r30, port skew, against 47 ps).
 The partitions' port registers lie within 30 ps of the same mean, as the partition budgets need (see Port
-budgets): flat timing in r25 puts them at -26.2 to +22.1 ps at SS and -8.2 to +29.8 ps at FF, the northern row
-about 26 ps after the southern at SS on purpose. At FF the latest northern registers are 0.2 ps inside the
+budgets): flat timing in r30 puts them at -21.1 to +18.3 ps at SS and +4.1 to +29.97 ps at FF, the northern
+row about 25 ps after the southern at SS on purpose. At FF the latest northern registers are 0.03 ps inside the
 bound.
 
 Resets
@@ -168,26 +166,26 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.41% (2.9 mV)  0.40% (2.8 mV)   0.5%       r25, sign-off ir check
-Top, with the partitions  2.03% (14.2 mV) 2.03% (14.2 mV)  2.5%       r25, sign-off ir check
-Top, partitions spread    0.69% (4.8 mV)  0.68% (4.7 mV)   2.5%       r25, ``make ir_spread``
-Both levels               2.43%           2.43%            3%         r25, IR sum check
-Both levels, spread       1.10%           1.08%            3%         r25, ``make ir_spread``
+Partition                 0.43% (3.0 mV)  0.40% (2.8 mV)   0.5%       r30, sign-off ir check
+Top, with the partitions  2.03% (14.2 mV) 2.04% (14.3 mV)  2.5%       r30, sign-off ir check
+Top, partitions spread    0.69% (4.8 mV)  0.61% (4.3 mV)   2.5%       r30, ``make ir_spread``
+Both levels               2.46%           2.44%            3%         r30, IR sum check
+Both levels, spread       1.12%           1.02%            3%         r30, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
 
 The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
 draws it where the partition's cells and macros are, on the partition straps above them (specification,
-section Power and IR drop). r25 read the bump list committed at ``6710713``, written from the power grid of
-the same top layout.
+section Power and IR drop). r30 read the bump list committed at ``6777c3a``, written from the power grid of
+the frozen-outline top, which r30 built again unchanged.
 
 Power at the sustained workload (bench run ``workload``, 544 Gb/s on every port, TT corner):
 
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             99.4 mW      r25, of which 93.5 mW in the 16 macros
-Top's own cells           7.1 mW       r25
-Block                     802 mW       r25, eight partitions and the top
+One partition             99.5 mW      r30, of which 93.5 mW in the 16 macros
+Top's own cells           7.9 mW       r30
+Block                     804 mW       r30, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -208,13 +206,13 @@ Scan
 
 Every flop is on one of 53 chains, and each chain stays in one clock domain. Chain ``k`` of port ``p`` runs from
 ``scan_in[5+6p+k]`` to ``scan_out[5+6p+k]``, and chains 0 to 4 are the top's. The ASAP7 scan flop has an inverted
-output, so some chains invert. Lengths and inversions are those of the scan shift check in r16
+output, so some chains invert. Lengths and inversions are those of the scan shift check in r30
 (``make scan_shift_block``, 61,176 flops, every chain passing):
 
 ==================== ====== ================================= ===================== ==========
 Chains               Domain Length (flops)                    Inverting             Owner
 ==================== ====== ================================= ===================== ==========
-0 to 3               core   1,054, 1,053, 1,054, 1,054        1                     top
+0 to 3               core   1,053, 1,053, 1,055, 1,054        0, 1 and 2            top
 4                    ring   105                               yes                   top
 ``5+6p`` to ``9+6p`` core   1,395, 1,396, 1,397, 1,396, 1,396 ``5+6p`` and ``7+6p`` port ``p``
 ``10+6p``            ring   127                               yes                   port ``p``
@@ -270,17 +268,16 @@ file is made and how it was read back.
 Limits and open items
 ---------------------
 
-Both levels give SIGNOFF PASS in r25 and every one of the block's own checks passes; the pending list is
+Both levels give SIGNOFF PASS in r30 and every one of the block's own checks passes; the pending list is
 empty. The items below are margins to keep and limits of the kit, the macro model or the flow.
 
-- The top meets setup by 10.4 ps and hold by 5.6 ps in sign-off, and flat timing across the levels by 12.7 ps
-  and 4.5 ps. The chip's clock must reach the block's pins as the insertion table above assumes, or these
-  margins go first. The partitions' latest port registers stand 29.8 ps after the top's mean at FF, 0.2 ps
+- The top meets setup by 13.1 ps and hold by 5.3 ps in sign-off, and flat timing across the levels by 14.5 ps
+  and 5.3 ps. The chip's clock must reach the block's pins as the insertion table above assumes, or these
+  margins go first. The partitions' latest port registers stand 29.97 ps after the top's mean at FF, 0.03 ps
   inside the 30 ps that the partition budgets allow.
-- The top's timing view reads hold at the upper bits of ``ig0_tdata`` up to 5.24 ps more optimistic than
-  sign-off (hand-off check's bound 6 ps). Those inputs' port nets run up to 90 um from the pins to their port
-  buffers, which the view presents only as a load on the chip's driver. Chip-level timing with the view should
-  keep that much hold margin at the ingress inputs.
+- The top's timing view reads every input within 3.10 ps of sign-off (``ig3_tdata[186]``, hold; hand-off
+  check's bound 6 ps). The south row's ingress buffers stand at their pins, so the port nets that the view
+  presents only as a load on the chip's driver are short.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
   shapes, which sign-off takes as a black box drawn from the abstract's pins, so the chip's own stream-out must
   put the memory's real layout into that cell. drc and lvs pass at both levels on that basis.
@@ -290,13 +287,11 @@ empty. The items below are margins to keep and limits of the kit, the macro mode
   were not checked inside, and no antenna check was run. DRC ran on sampled windows.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 284,610 placed cells over the levels (37,514 at the top, 30,887 in each partition, run r25)
+- The block has 294,154 placed cells over the levels (36,474 at the top, 32,210 in each partition, run r30)
   against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The
-  top's count includes 9,080 port buffers, the spine buffers of the crossings and 8,867 hold cells, many of
-  them in the shift mode's chains.
-- Release 1.4's outlines are 663.12 x 331.56 um and 138.51 x 126.09 um, inside those frozen at RTL freeze
-  (664.2 x 332.1 and 138.672 x 126.36 um), since its floorplans derived them from the synthesized area. The
-  floorplans now build on the frozen outline, and the generated pin tables and the bump list give the pins and
-  bumps on it; they differ from release 1.4's layout by the partitions' shift (0.43 to 0.92 um east, the
-  northern row 0.27 um north). The chip should be planned on the frozen outline and these tables. The top on
-  the frozen outline does not yet route clean (run r27), so no release on it has been made.
+  top's count includes the port buffers, the spine buffers of the crossings and 7,672 hold cells, many of them
+  in the shift mode's chains; each partition has 5,736.
+- The block is built on the outline frozen at RTL freeze (664.2 x 332.1 um, partitions 138.672 x 126.36 um),
+  and the generated pin tables and the bump list give its pins and bumps. Release 1.4's layouts were 663.12 x
+  331.56 um and 138.51 x 126.09 um, with the partitions 0.43 to 0.92 um further west and the northern row 0.27
+  um further south; a chip planned on release 1.4's files should take the frozen outline and these tables.

@@ -308,11 +308,15 @@ Column   South row     North row     Lower left corner x
 The south row stands at y = 19.44 um and the north row at y = 186.3 um. Every corner lies on the top's
 placement grid, so the partitions' rows continue the top's. A port's pins take half of its column's edge but
 reach across the whole partition, so up to about 350 wires cross one line of a port margin; at 8.64 um the
-router could not clear them. The port buffers are placed freely within their margin. Placed freely, the south
-row's ingress buffers sit up to 90 um from their pins, and that port wire put the top's timing view 5.2 ps from
-sign-off (run r25). Held at their pins, all the buffers moved the crossings' jogs onto M6 in the spine (run
-r27a), the north row's egress buffers left the partitions' output cells to drive their jogs (run r27b), and the
-south row's ingress buffers alone still left the top unrouted (run r27e). The west margin holds the slot timer, schedule and ring master with the spine west
+router could not clear them. The south row's ingress buffers stand in the bottom rows, at their pins, so that
+each drives the jog to its partition pin: placed freely they sat up to 70 um from their pins, and that port
+wire, which the top's timing view gives only as a load, put the view 7.0 ps from sign-off (run r28). The other
+port buffers are placed freely within their margin: held at their pins, all the buffers moved the crossings'
+jogs onto M6 in the spine (run r27a), and the north row's egress buffers left the partitions' output cells to
+drive their jogs (run r27b). M6 is closed to the top along the south row's pin edge, from 1.5 um below it to
+0.6 um inside the partition, so that the northern row's ingress wires turn south of that band and each
+southern ingress wire reaches its pin from below; without it detailed routing left 45 to 102 shorts on M7
+there (runs r27c, r27e to r27i). The west margin holds the slot timer, schedule and ring master with the spine west
 of column 0's middle, by the slot-timing and ring pins. Each column's slot broadcast and counters sit in the
 spine at that column. The top's supply bumps form an array of 37.368 um pitch for each rail, four to a column
 step, over the M9 straps.

@@ -71,6 +71,14 @@ r27f  127bf26  bag_top       route          n/a       n/a        n/a         0  
 r27g  n/a      bag_top       route          n/a       n/a        n/a         0           73     n/a
 r27h  n/a      bag_top       route          n/a       n/a        n/a         0           96     n/a
 r27i  n/a      bag_top       route          n/a       n/a        n/a         0           102    n/a
+r27j  n/a      bag_top       route          n/a       n/a        n/a         0           0      n/a
+r28   da73e85  bag_port      sign-off       +5.2      0          +8.9        0           0      5,015 (56.8%)
+r28   da73e85  bag_top       sign-off       -0.04     -0.04      +7.6        0           0      4,728 (66.5%)
+r29a  n/a      bag_top       ECO            +6.7      0          +8.3        n/a         0      n/a
+r29   1216cc2  bag_port      sign-off       +5.2      0          +8.9        0           0      5,015 (56.8%)
+r30   6777c3a  bag_port      sign-off       +5.2      0          +8.9        0           0      5,015 (56.8%)
+r30   6777c3a  bag_top       sign-off       +13.1     0          +5.3        0           0      4,714 (66.5%)
+r30a  n/a      bag_top       ECO            +14.6     0          +8.3        n/a         0      n/a
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -104,7 +112,12 @@ r27a to r27i have one record, "r27: both levels on the frozen outline". r27a to 
 working builds of trial edits on commits between ``7b4b476`` and ``a03e690``, each with the sign-off checks
 named in its row, and r27c's and r27d's rows are the partition's slack, power and ir checks alone. r27e and r27f
 are ``make signoff`` from a clean checkout of the commit shown; the tops of r27a, r27c and r27e to r27i were
-stopped in or after detailed routing with the count of router violations shown. From r25 on, the Overflow column
+stopped in or after detailed routing with the count of router violations shown. r27j is r27f's top routed again
+from its clock-tree database with the M6 keep-out, at seven threads. r28, r29 and r30 are ``make signoff`` from a
+clean checkout of the commit shown; r29 was stopped after its partition's sign-off, and r30 is release 1.5.
+r29a is the ECO stage of ``1216cc2`` run on r28's routed top, and r30a that stage with only the port paths'
+setup weighed, run on r30's routed top; their figures are the layout tool's own after the ECO round (r30a's
+the same as r30's, since it chose the same cells). From r25 on, the Overflow column
 is the global router's final overflow, read from the route stage's log.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the

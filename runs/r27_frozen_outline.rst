@@ -6,8 +6,9 @@ area at 52%, and the top's die from the partition's abstract. The closing layout
 um and 138.51 x 126.09 um, inside the outline frozen at RTL freeze (664.2 x 332.1 um and 138.672 x 126.36 um)
 but not on it, and every change of a partition budget had moved the abstract, its pins, the partition origins,
 the bump list and both pin tables. This record covers the move to the frozen figures, the trials that it took:
-working builds (r27a to r27d, r27g) and two runs of ``make signoff`` from a clean checkout (r27e and r27f). The
-partition signs off on the frozen outline; the top does not route clean there yet, and no closing run was made.
+working builds and trials (r27a to r27d, r27g to r27j, r29a, r30a) and five runs of ``make signoff`` from a
+clean checkout (r27e, r27f, r28, r29 and r30). r30, a clean checkout of ``6777c3a``, is the closing run:
+both levels give SIGNOFF PASS on the frozen outline and every own check passes.
 
 Outline
 -------
@@ -50,6 +51,9 @@ r27h   as r27g, the south row's ingress wires held to   96 violations left at th
        M2 to M5, 7 threads                              a trial only, its thread count differs from the flow's
 r27i   r27f with the partition's M6 kept off 1.2 um     partition setup +11.4 ps (layout tool); top: 102 shorts
        along its south edge instead of 0.6 um           on M7 at the same edge in the last pass, stopped
+r27j   r27f's top from the route stage, with M6 closed  top: no violation after detailed routing (seven rounds,
+       to the top over the southern partitions' pin     7 minutes), global router overflow 0; a trial only, at
+       edge, 7 threads                                  seven threads
 ====== ================================================ ==============================================================
 
 r27a held every port buffer of the top at its pin. The crossing ports (the northern row's ingress and the
@@ -110,9 +114,20 @@ reach the pins from M6, but it has not been shown. Holding the southern row's ow
 (r27g) did not clear the edge: the global router kept them off M7, but the detailed router still took each
 of them from one M6 track to the next by a short M7 jog at the edge (``net1376`` rises on M7 from y = 19.28 to
 19.536 um), where the crossings run. Holding them to M2 to M5 (r27h) left 96 violations there, and giving the top 1.2 um of M6 inside the southern
-partitions' edge for its pin landings, against 0.6 um (r27i), left 102. Both runs were stopped before their ECO stage, so the ECO stage's new clock
-sizing has run only on r27c's top, which was stopped after the sizing had finished without error, and it has not
-been through sign-off.
+partitions' edge for its pin landings, against 0.6 um (r27i), left 102. Both runs were stopped before their ECO
+stage.
+
+The cause was found in r27g's routed wires around one group of shorts (x = 277.9 to 279.3 um). Every southern
+ingress wire there rose on M5 to y = 19.28 um, 0.16 um short of the edge, and reached its pin by an M6, M7 and M6
+dogleg, because the M6 tracks below and inside the edge carried the northern row's ingress wires, turning east or
+west by up to 8 um on their way from their port buffers to M7 (``net1807`` on M6 from x = 270.4 to 278.4 um at y
+= 19.02 um, ``net1942`` from 272.9 to 278.5 um at y = 19.73 um, inside the partition's strip). The router's
+exact solver then had more wires than tracks in each 14-pitch window at the edge, and its own mending step
+(``finish_route`` on r27g's routed top) left all 69 violations. M6 is now closed to the top over the southern
+partitions' pin edge, from 1.5 um below it to the 0.6 um strip inside it, across each partition's width. In
+r27j the crossings turned further south and each southern ingress wire reached its pin from below on M3 and M4
+(``net1350`` rises on M3 to y = 19.5 um and steps onto its pin by an M4 stub), and detailed routing ended with
+no violation.
 
 Partition sign-off on the frozen outline (r27f)
 -----------------------------------------------
@@ -156,9 +171,123 @@ and against those figures, at ``60a8702``, gave SIGNOFF PASS for the partition (
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS bag_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not run
--------
+Closing runs
+------------
 
-On the frozen outline: the top's sign-off, flat timing and its clock window, the IR sum and the IR check with
-the partitions' current spread, the block's scan shift check, the hand-off views and their check, and a release
-run of the top.
+r28 is ``make signoff`` from a clean checkout of ``da73e85``, the first with the M6 keep-out: 15 of 18 steps
+passed in 145 minutes. Its partition is r27f's to the bit (the same final DEF and LEF) and gave SIGNOFF PASS
+again with the same figures; ``signoff run --release`` on those outputs at ``da73e85`` gave SIGNOFF PASS with 29
+checks passed. The top routed with no violation (global router overflow 0), and its ECO stage's clock sizing
+moved every partition's port registers into the window. Three steps failed:
+
+- the top's sign-off, on ``slack`` alone: setup at SS missed by 0.04 ps at one endpoint, ``ig5_tkeep[12]`` into
+  ``u_port5``; hold +7.6 ps, IR 2.03% on VDD and 2.04% on VSS, drc, lvs, routing and clocks passed (28 passed);
+- flat timing: the same ingress at -0.8 ps; hold +7.7 ps; the window -21.8 to +11.2 ps at SS and -2.4 to +24.3
+  ps at FF, inside the 30 ps bound;
+- the hand-off check: the top's view stood 7.01 ps from sign-off (setup) and 6.15 ps from its own netlist (hold)
+  at ``ig0_tdata[477]``, against a bound of 6 ps, with 17 ports of ``ig0_tdata`` over it. That port's buffer sat
+  70 um east of its pin (``input419`` at x = 165.9 um, the pin at 96.4 um).
+
+The IR sum (2.46% on VDD, 2.44% on VSS), the IR check with the partitions' current spread, the scan shift check,
+the four-state check, both floorplan checks, the SLVT share, the pin tables, the memory remap record and the
+bad-input cases that need the sign-off outputs passed.
+
+The setup miss came from the clock sizing. It took the choice with the smallest worst window edge, and for the
+western half that moved the northern partitions' port registers 12.6 to 13.5 ps earlier at SS in the flat
+session, so the northern ingress, which crosses a southern partition on an unbuffered M7 wire, lost that much;
+the ECO round then ended at -0.4 ps in the layout tool's timing. The sizing now reads setup at SS and hold at FF
+of every partition's port paths once, moves them by each choice's shift of the partition's clock pin (the arm's
+cells lie on no path among the top's own registers), and charges twice each ps by which the worst of them falls
+short of the ECO round's margins, while no edge may pass 27 ps where some choice keeps inside it. Run on r28's
+routed top (trial r29a), it gave the northern partitions 5.8 to 6.7 ps less at SS in the western half and 3.6
+to 3.7 ps more in the eastern half, and the ECO round ended at +6.7 ps setup and +8.3 ps hold, with the flat
+session's window at -25.0 to +15.6 ps at SS and -6.3 to +26.8 ps at FF.
+
+The south row's ingress buffers are held at their pins again, which r27e had tried before the keep-out. r29,
+``make signoff`` from a clean checkout of ``1216cc2`` (the new sizing alone), was stopped after its partition's
+sign-off, since it would have failed the hand-off check as r28 did.
+
+r30 is ``make signoff`` from a clean checkout of ``6777c3a``: 18 of 18 steps passed in 160 minutes, with the
+partition's release run and trial r30a beside it for most of that time. The partition is r27f's to the bit
+again. The top routed with no violation and global router overflow 0; its ECO stage's sizing left every port
+path within 0.2 ps of the round's margins and the round ended at +14.6 ps setup and +8.3 ps hold in the layout
+tool's timing. Sign-off gave SIGNOFF PASS at both levels, the top with 29 checks passed::
+
+    slack setup/func/SS 0.013071 ns, hold/func/FF 0.005275 ns
+    drop/VDD: 2.0303 % (at most 2.5), 14.2 mV at u_port2 (289.44, 80.804)
+    drop/VSS: 2.0389 % (at most 2.5), 14.3 mV at u_port7 (588.384, 247.28)
+    SIGNOFF PASS bag_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on sign-off's parasitics passed in both modes at both corners (setup +14.5 ps, hold +5.3 ps). The
+port registers stand at -21.1 to +18.3 ps from the top's mean at SS and +4.1 to +29.97 ps at FF: the latest is
+``u_port1/u_ingress.packet_length_low[4]`` at 406.58 ps against the mean of 376.61 ps. The check compares the
+figure that the session prints to 0.1 ps (30.0), which would also pass a value up to 30.05 ps; the value here
+was read from the session's register list. The window is therefore met with 0.03 ps to spare at FF, not with the
+few ps that were aimed at. Before the sizing the held buffers had left every partition 8 to 9 ps later against
+the top's mean than in r28 (FF up to +41.2 ps), and the best choice that the sizing's cells allow put each
+half's worst edge at 33.2 and 31.2 ps with the sign-off allowance, over its 27 ps cap. Trial r30a, the same
+stage on r30's routed top with only the setup of the port paths weighed, chose the same cells, so the hold term
+did not decide it; a wider window needs another lever on the two rows' corners, such as sizing the northern
+pins' repeaters apart from the southern.
+
+The hand-off check passed: the top's view stands within 3.10 ps of sign-off at every input group
+(``ig3_tdata[186]``, hold) and within 2.72 ps of its own netlist, against 7.01 ps in r28 and 5.24 ps in r25. The
+IR sum (2.46% on VDD, 2.44% on VSS), the IR check with the partitions' current spread (0.69% and 0.61% at the
+top, 1.12% and 1.02% over the levels), the scan shift check (53 chains, 61,176 flops), the four-state check,
+both floorplan checks, the SLVT share, the pin tables, the memory remap record, the withdrawn macro check and
+the bad-input cases that need the sign-off outputs passed.
+
+=============================== =========================== ===========================
+Figure                          r25 (release 1.4)           r30 (release 1.5)
+=============================== =========================== ===========================
+Top die and core                663.12 x 331.56 um,         664.2 x 332.1 um,
+                                core 660.96 x 329.4 um      core 662.04 x 329.94 um
+Partition die and core          138.51 x 126.09 um,         138.672 x 126.36 um,
+                                core 136.35 x 123.93 um     core 136.512 x 124.2 um
+Partition origins               0.43 to 0.92 um west and    x = 70.632 + 149.472c um,
+                                (north row) 0.27 um south   y = 19.44 and 186.3 um
+                                of r30's
+Utilization, partition          52.0% at the floorplan,     51.9% at the floorplan,
+                                56.4% placed                56.8% placed
+Utilization, top                66.5%                       66.5%
+Placed cells, partition         30,887                      32,210
+Placed cells, top               37,514                      36,474
+Hold cells, partition           4,501                       5,736
+Hold cells, top                 8,867                       7,672
+Partition setup and hold        +14.1 ps, +6.7 ps           +5.2 ps, +8.9 ps
+Top setup and hold              +10.4 ps, +5.6 ps           +13.1 ps, +5.3 ps
+Flat timing setup and hold      +12.7 ps, +4.5 ps           +14.5 ps, +5.3 ps
+Window at SS                    -26.2 to +22.1 ps           -21.1 to +18.3 ps
+Window at FF                    -8.2 to +29.8 ps            +4.1 to +29.97 ps
+IR, partition (VDD, VSS)        0.41%, 0.40%                0.43%, 0.40%
+IR, top (VDD, VSS)              2.03%, 2.03%                2.03%, 2.04%
+IR over the levels              2.43%, 2.43%                2.46%, 2.44%
+IR, partitions spread           1.10%, 1.08%                1.12%, 1.02%
+Hand-off check, largest         5.24 ps                     3.10 ps
+difference (inputs)
+=============================== =========================== ===========================
+
+The placed cells are the sign-off run's ``placed_cells`` figure; the hold cells are the instances of the final
+DEF that the repairs named ``hold``. The partition's figures are r27f's, which r28 and r30
+rebuilt to the bit.
+
+Release runs
+------------
+
+``signoff run --release`` on r30's outputs (the build of the clean checkout), against r30's recorded figures:
+
+======== ======== ================================================== =======
+Level    Commit   Result                                             Time
+======== ======== ================================================== =======
+bag_port 6777c3a  SIGNOFF PASS, 29 passed                            49 min
+bag_top  fd94082  SIGNOFF PASS, 30 passed                            72 min
+======== ======== ================================================== =======
+
+``6777c3a`` is the clean run's own checkout, whose recorded figures for the partition are those of r30 (they did
+not change); ``fd94082`` adds r30's figures for the top and changes nothing else.
+
+The report lines of the top's release run::
+
+    PASS  drc          3 of 3 items passed, 3394 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bag_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -5,7 +5,9 @@ Shangqiu-BAG is delivered as one hard block, ``bag_top``, of 664.2 x 332.1 um in
 the port partition ``bag_port`` (``u_port0`` to ``u_port7``, each with sixteen ``fakeregfile_128x64`` macros) in
 two rows of four around a central spine, with the schedule, slot timer, counters and ring station in the spine.
 Each port takes one 512-bit AXI4-Stream word per cycle from the packet processor and sends framed bursts to the TX
-PCS at 1.0625 GHz, with no backpressure on egress. The time-sync block marks schedule entry 0 with ``ts_sync``,
+PCS at 1.0625 GHz, with no backpressure on egress. One word per cycle is 544 Gb/s. A slot of ``G + Wn`` cycles
+sends at most one burst of at most ``P`` payload words, so a port sustains at most ``P/(G + Wn)`` of that rate in
+payload, 469 Gb/s at ``P`` = 25, ``G`` = 2 and ``Wn`` = 27, and the line card is sized on that figure. The time-sync block marks schedule entry 0 with ``ts_sync``,
 and a controller on the 100 MHz register ring configures the block. What the block does at its pins and
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.

@@ -158,7 +158,7 @@ Bits        Field
 31:16       slot sequence number
 37:32       burst length in payload words ``n``
 45:40       packets in the burst
-53:48       pad words ``max(0, M - n)``, with ``M`` the minimum frame payload register
+53:48       pad words ``max(0, M - n)``, with ``M`` the minimum frame payload register in cycle ``s+2``
 511:54 etc. zero, with every bit not listed above
 =========== ====================================================
 
@@ -203,8 +203,8 @@ announce in cycle ``a0 + 2`` (the cycle ``a`` of Slot announce) and the start in
 The timer runs while the control register's enable bit is set. It is stopped after reset and whenever the enable
 bit is 0, and a stopped timer produces no announce and no start. Clearing the bit stops the timer at once, even
 in the middle of a slot, and ``ts_sync`` is then ignored and not counted. After the bit is set again the timer
-waits for a first ``ts_sync``. The status register's running bit is set from that first ``ts_sync`` until the
-timer stops, realignment included.
+waits for a first ``ts_sync``. Writing 1 while the bit is set changes nothing. The status register's running bit
+is set from that first ``ts_sync`` until the timer stops, realignment included.
 
 ``ts_sync`` marks the start of entry 0. A ``ts_sync`` pulse is a cycle ``x`` in which ``ts_sync`` is high. Then
 the phase of the time-sync block puts slot cycle 0 of entry 0 in cycle ``x+2``. The timer keeps two counts, its
@@ -238,7 +238,8 @@ of ``valid`` are ignored.
 Byte   Meaning
 ====== ====================================================================================
 0      bit 7: response; bits 6:0: hops to go (requests)
-1      bit 7: write; bits 5:4: status (responses); bits 3:0: unit (0 to 7 ports, 8 the top)
+1      bit 7: write; bits 5:4: status (responses); bits 3:0: unit (0 to 7 ports, 8 the top);
+       bits 6:4 are ignored in a request
 2      register address, bits 7:0
 3      register address, bits 15:8
 4 to 7 data, bits 7:0 first
@@ -303,7 +304,8 @@ Address        Name               Access Reset       Meaning
 0x0004         window_cycles      RW     64          ``Wn`` in bits 11:0, ``R+2`` (27) to 4095
 0x0005         status             RO     0           bit 0: timer running; bit 1: realignment in progress
 0x0006         sync_mismatches    RW     0           ``ts_sync`` pulses that disagreed
-0x0010+p       pad_words          RW     0           pad words sent by port ``p``
+0x0010+p       pad_words          RW     0           pad words sent by port ``p``, each counted in the
+                                                     cycle it leaves
 0x0018+p       early_closes       RW     0           early closes of port ``p``
 0x0200+8e+p    schedule           RW     0           entry ``e`` (0 to 63), port ``p``: bit 4 valid,
                                                      bits 3:0 destination. A destination of
@@ -317,7 +319,7 @@ are ``NUM_DEST`` or above, whatever the valid bit.
 Counters count events of their own unit, wrap at 2^32, and are set by a write. A write in the same cycle as an
 event leaves the written value plus the event. The counters of a port count in the cycle of the event at the
 port, plus a fixed delay of a few cycles at the top, so a read shows every event that happened at least 16
-core cycles before the request's last byte.
+core cycles before the ``clk_ring`` edge that takes the request's last byte.
 
 Resets
 ------
@@ -373,7 +375,9 @@ in one cycle                                       starts the new open burst, wh
 Announce seal and a packet committed to the same   The committed packet is part of the sealed burst.
 destination in one cycle
 Announce seal and the admission of a packet to the The sealed burst is the open burst before the packet. The
-same destination in one cycle                      packet joins the next burst.
+same destination in one cycle                      packet joins the next burst. A one-word packet, which is
+                                                   also committed in that cycle, is part of the sealed burst
+                                                   instead.
 Slot start and a seal of the same destination in   The start sees the queue as it was at the start of the
 one cycle                                          cycle. The new sealed burst waits for the next slot.
 Slot start taking a burst, and an early close of   Both happen: the oldest burst leaves the queue and the new

@@ -6,7 +6,9 @@ ports takes one 512-bit AXI4-Stream word per cycle, sorts the packets into one c
 destination of a 256-word burst buffer, and sends the oldest sealed burst of a destination as a framed
 sequence of words when the rotating schedule opens a slot for that destination. The line card carries four
 of these blocks, for 32 ports of 400GbE. We build it in ASAP7 at 1.0625 GHz (941.18 ps, the 106.25 Gb/s
-optical lane rate divided by 100), so each port moves 512 bits x 1.0625 GHz = 544 Gb/s in each direction.
+optical lane rate divided by 100), so each port moves one word per cycle, 512 bits x 1.0625 GHz = 544 Gb/s, in
+each direction. A slot of ``G + Wn`` cycles sends at most one burst of at most ``P`` payload words, so a port
+sustains at most ``P/(G + Wn)`` of that rate in payload, 469 Gb/s at ``P`` = 25, ``G`` = 2 and ``Wn`` = 27.
 
 The pins, registers, frame formats and cycle-level behaviour are given in the Shangqiu-BAG interface
 document. This document describes how the block is built to meet it.

@@ -23,9 +23,13 @@ bench:
 	signoff run signoff/bag_top.toml --only lock,design,bench --out build/signoff/bench
 
 # project-own checks
-.PHONY: four_state scan_shift withdrawn_macro remap
+.PHONY: four_state scan_shift withdrawn_macro remap throughput
 four_state:
 	python3 scripts/four_state.py --simulator '$(SIMULATE_CHECK)' --build build/checks/four_state
+
+# the sustained workload in the project's simulator, with its rate figures
+throughput:
+	python3 scripts/throughput.py --simulator '$(SIMULATE_CHECK)' --build build/checks/throughput
 
 scan_shift: $(BAG_PORT_BUILD)/5_place.odb
 	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(BAG_PORT_BUILD)/5_place.def --build build/checks/scan_shift
@@ -41,9 +45,12 @@ scan_shift_block: $(SCAN_TOP_DEF) $(SCAN_PARTITION_DEF)
 	  --partition-def $(SCAN_PARTITION_DEF) --build $(SCAN_BLOCK_BUILD)
 
 # the same checks on other inputs, for the run on bad inputs
-.PHONY: four_state_on scan_shift_on
+.PHONY: four_state_on scan_shift_on throughput_on
 four_state_on:
 	python3 scripts/four_state.py --simulator '$(SIMULATE_CHECK)' --rtl $(RTL) --build $(BUILD_CHECK) --seeds 1
+
+throughput_on:
+	python3 scripts/throughput.py --simulator '$(SIMULATE_CHECK)' --rtl $(RTL) --build $(BUILD_CHECK) --keep-going
 
 scan_shift_on:
 	python3 scripts/scan_shift.py --simulator '$(SIMULATE_CHECK)' --def $(DEF) --build $(BUILD_CHECK)

@@ -16,8 +16,12 @@ R1    serious  27-word packet at 25-word regions never fits, port   Payload limi
                stops                                                longer packets are oversize errors, dropped
 R2    serious  Second early seal while the first burst waits stops  Three sealed-burst descriptors per destination   bench ``full_regions``
                every destination with room left
-R3    serious  Throughput figure reads low under head-of-line       Workload within drain capacity; figure counts    bench ``workload``, ``FIGURE
-               blocking                                             ingress cycles with tvalid and egress frames     port_gbps``
+R3    serious  Throughput figure reads low under head-of-line       The per-cycle figure counts ingress cycles in    bench ``workload``, ``FIGURE
+               blocking                                             which tvalid and the model's tready are high,    port_gbps`` and ``FIGURE
+                                                                    and egress cycles of a frame. The workload       sustained_gbps``; a self-test
+                                                                    offers a beat in every cycle, so regions fill    case with a slower ingress
+                                                                    and tready falls, and it prints each port's
+                                                                    sustained payload beside ``P/(G + Wn)``
 R4    serious  Beats accepted while the partition is in reset are   ``tready`` ANDed with the local reset; reset     bench ``reset_core``
                wiped                                                contract for sources
 R5    serious  Short ring reset pulse never sampled                 Each minimum derived from its own clock          bench ``reset_min``

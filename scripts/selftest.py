@@ -54,6 +54,21 @@ def gate_without_reset():
     return ["make", "-s", "four_state_on", f"RTL={folder}", f"BUILD_CHECK={WORK / 'four_state'}"]
 
 
+def ingress_one_entry():
+    # the ingress buffer takes a beat only when it is empty, so tready falls every other cycle
+    folder = WORK / "rtl_ingress_one_entry"
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(ROOT / "rtl", folder)
+    ingress = folder / "bag_ingress.sv"
+    text = ingress.read_text()
+    line = "ready <= ~count_next[1];"
+    if line not in text:
+        raise SystemExit(f"selftest: '{line}' not found in rtl/bag_ingress.sv")
+    ingress.write_text(text.replace(line, "ready <= (count_next == 2'd0);"))
+    return ["make", "-s", "throughput_on", f"RTL={folder}", f"BUILD_CHECK={WORK / 'throughput'}"]
+
+
 def chain_cut():
     # one flop's scan input is taken off its net
     text = PLACED.read_text()
@@ -349,6 +364,7 @@ CASES = [
     ("floorplan check, a die one site narrower", die_narrower),
     ("withdrawn macro check, a 256x128 macro in a floorplan", withdrawn_macro),
     ("four-state check, a clock gate enable without its reset term", gate_without_reset),
+    ("sustained workload, an ingress buffer that takes a beat only when empty", ingress_one_entry),
     ("scan shift check, a flop cut out of its chain", chain_cut),
     ("top floorplan check, a 14 um channel", top_channel_wide),
     ("top floorplan check, an ingress pin on the north edge", top_pin_on_north),

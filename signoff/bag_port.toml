@@ -132,3 +132,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
+
+# activity for power: the workload run's loaded window at the shortest legal slot
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

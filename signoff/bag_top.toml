@@ -7,6 +7,11 @@ synth = "build/bag_top/synth.v"
 def = "build/bag_top/final.def"
 gds = "build/bag_top/final.gds"
 
+# activity for power: the workload run's loaded window at the shortest legal slot
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bag_top.func.sdc"]

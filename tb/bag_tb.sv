@@ -13,6 +13,7 @@ module bag_tb;
   int seed = 1;
   real period_ns = 0.94118;
   int traffic_cycles = 0;
+  logic keep_going = 1'b0;
   longint watchdog_cycles = 400000;
 
   // clocks and resets
@@ -262,14 +263,19 @@ module bag_tb;
 
   // rates, slot latency and frame state at the pins
   logic compare_on = 1'b0;
-  logic measuring = 1'b0;
-  longint ingress_valid_cycles [NUM_PORTS];
+  longint measure_first = NEVER;
+  longint measure_end = NEVER;
+  longint ingress_room_cycles [NUM_PORTS];
+  longint ingress_room_transfers [NUM_PORTS];
   longint ingress_transfers [NUM_PORTS];
+  longint ingress_bytes [NUM_PORTS];
   longint egress_frame_cycles [NUM_PORTS];
   longint egress_words [NUM_PORTS];
-  longint payload_bytes = 0;
-  longint measure_first = 0;
-  longint measure_last = 0;
+  longint egress_bytes [NUM_PORTS];
+
+  function automatic logic measuring();
+    return core_cycle >= measure_first && core_cycle < measure_end;
+  endfunction
   int max_latency = -1;
   longint frames_seen = 0;
   longint frames_measured = 0;
@@ -351,6 +357,10 @@ module bag_tb;
   logic generator_alternate = 1'b0;
   int short_left [NUM_PORTS][NUM_DEST];
 
+  // full-size packets to the destinations in turn, in the order in which a rotation drains them
+  logic generator_in_turn = 1'b0;
+  int next_dest [NUM_PORTS];
+
   function automatic int alternate_words(int port, int dest);
     int payload;
     payload = model.payload[port];
@@ -385,11 +395,11 @@ module bag_tb;
       burst_left[port] = random_range(1, generator_burst_max);
       idle = random_range(0, generator_gap_max);
     end
-    length = generator_length(port);
+    length = generator_in_turn ? 64 * generator_max_words[port] : generator_length(port);
     words = words_of(length);
 
     dest = -1;
-    first = random_range(0, NUM_DEST - 1);
+    first = generator_in_turn ? next_dest[port] : random_range(0, NUM_DEST - 1);
     for (int step = 0; step < NUM_DEST; step++) begin
       int candidate;
       candidate = (first + step) % NUM_DEST;
@@ -402,8 +412,10 @@ module bag_tb;
       return;
     end
     if (tokens_on) tokens[port][dest] = tokens[port][dest] - words;
+    next_dest[port] = (dest + 1) % NUM_DEST;
     burst_left[port]--;
     if (generator_alternate) length = 64 * alternate_words(port, dest) - random_range(0, 63);
+    if (generator_in_turn) length = 64 * generator_max_words[port] - random_range(0, 63);
 
     packet = make_packet(dest, length);
     packet.idle_before = idle;
@@ -472,10 +484,19 @@ module bag_tb;
         ig_tdata[port] = {16{core_cycle[31:0] ^ 32'(port)}};
       end
 
+      // The per-cycle rate counts the cycles in which the model's tready is high, so a port that holds
+      // back a beat it has room for reads low, while a full region does not.
       source_transfer[port] = ig_tvalid[port] && (ig_tready[port] === 1'b1);
-      if (measuring) begin
-        if (ig_tvalid[port]) ingress_valid_cycles[port]++;
-        if (source_transfer[port]) ingress_transfers[port]++;
+      if (measuring()) begin
+        if (ig_tvalid[port] && model_tready[port]) begin
+          ingress_room_cycles[port]++;
+          if (source_transfer[port]) ingress_room_transfers[port]++;
+        end
+        if (source_transfer[port]) begin
+          ingress_transfers[port]++;
+          ingress_bytes[port] += (source_beat[port] == source_packet[port].beats - 1) ?
+                                 longint'(source_packet[port].length - 64 * (source_packet[port].beats - 1)) : 64;
+        end
       end
     end
   endfunction
@@ -638,7 +659,7 @@ module bag_tb;
     for (int port = 0; port < NUM_PORTS; port++) begin
       logic [511:0] word;
       word = eg_data[port];
-      if (measuring && in_frame[port]) egress_frame_cycles[port]++;
+      if (measuring() && in_frame[port]) egress_frame_cycles[port]++;
       if (eg_valid[port] !== 1'b1) begin
         if (in_frame[port]) begin
           fail($sformatf("port %0d: gap inside a frame", port));
@@ -646,7 +667,7 @@ module bag_tb;
         end
         continue;
       end
-      if (measuring) egress_words[port]++;
+      if (measuring()) egress_words[port]++;
 
       if (eg_sob[port]) begin
         logic [511:0] fields;
@@ -661,7 +682,7 @@ module bag_tb;
         if (word !== fields) fail($sformatf("port %0d: header %0h", port, word[63:0]));
         if (eg_eob[port] || eg_eop[port] || eg_mty[port] != 0) fail($sformatf("port %0d: header flags", port));
         in_frame[port] = 1'b1;
-        if (measuring) egress_frame_cycles[port]++;
+        if (measuring()) egress_frame_cycles[port]++;
         frame_words[port] = int'(word[37:32]);
         frame_packets[port] = int'(word[45:40]);
         frame_pads[port] = int'(word[53:48]);
@@ -692,12 +713,12 @@ module bag_tb;
         if (eg_eob[port]) fail($sformatf("port %0d: eob on a payload word", port));
         if (eg_eop[port]) begin
           frame_eops[port]++;
-          if (measuring) payload_bytes += 64 - longint'(eg_mty[port]);
+          if (measuring()) egress_bytes[port] += 64 - longint'(eg_mty[port]);
           for (int byte_index = 64 - int'(eg_mty[port]); byte_index < 64; byte_index++) begin
             if (word[8*byte_index +: 8] != 0) fail($sformatf("port %0d: nonzero unused byte %0d", port, byte_index));
           end
         end else begin
-          if (measuring) payload_bytes += 64;
+          if (measuring()) egress_bytes[port] += 64;
           if (eg_mty[port] != 0) fail($sformatf("port %0d: mty without eop", port));
         end
       end else if (frame_index[port] < frame_words[port] + frame_pads[port]) begin
@@ -711,7 +732,6 @@ module bag_tb;
           fail($sformatf("port %0d: %0d packet ends in a burst of %0d packets", port, frame_eops[port], frame_packets[port]));
         end
         in_frame[port] = 1'b0;
-        if (measuring) measure_last = core_cycle;
       end
       frame_index[port]++;
     end
@@ -755,7 +775,7 @@ module bag_tb;
 
   always @(negedge clk_core) begin
     core_negedge();
-    if (error_count >= MAX_ERRORS) end_run("too many errors");
+    if (error_count >= MAX_ERRORS && !keep_going) end_run("too many errors");
     if (core_cycle >= watchdog_cycles) end_run("watchdog");
   end
 
@@ -1167,59 +1187,104 @@ module bag_tb;
 
   // tests
 
-  task automatic test_workload();
-    longint start;
-    real ingress_rate;
-    real egress_rate;
-    real lowest;
-    real payload_rate;
+  // Sustained load: every port offers a beat in every cycle, to its ten destinations in turn, so that
+  // regions fill and tready falls. Each phase measures a whole number of rotations from a header cycle,
+  // which holds exactly one frame of every slot.
+  real lowest_cycle_rate = 544.0;
 
-    for (int port = 0; port < 4; port++) register_write(4'(port), PORT_REG_MIN_WORDS, (port < 2) ? 32'd12 : 32'd4);
-    set_timing(6, WINDOW_MIN, NUM_DEST);
+  task automatic sustained_phase(string name, int guard, int rotations, output real lowest_payload,
+                                 output real lowest_accepted);
+    longint window;
+    real limit;
+
+    // The model takes the enable bit's clearing only when the write completes, after slots that the block
+    // no longer counts, so each phase starts from a core reset.
+    if (timer_on) begin
+      core_reset(64);
+      first_access_after_core_reset();
+    end
+    set_timing(guard, WINDOW_MIN, NUM_DEST);
     write_rotation(NUM_DEST, '1, NUM_DEST);
     start_timer(4, 1'b1);
+    generator_burst_max = 1000;
+    generator_gap_max = 0;
+    generator_in_turn = 1'b1;
+    for (int port = 0; port < NUM_PORTS; port++) next_dest[port] = port;
+    set_generator('1, '1, model.payload[0]);
 
-    // Each destination gets 10 words between its own slots and packets stay within 10 words, so a region
-    // holds at most the burst in drain plus the next, and tready never has to fall.
-    tokens_on = 1'b1;
-    token_fill = 10;
+    // regions fill within two rotations
+    wait_core(2 * slot_length() * NUM_DEST);
+    wait_slot_cycle(guard + 7, 0);
+    window = longint'(rotations) * slot_length() * NUM_DEST;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      for (int dest = 0; dest < NUM_DEST; dest++) tokens[port][dest] = token_fill;
+      ingress_room_cycles[port] = 0;
+      ingress_room_transfers[port] = 0;
+      ingress_transfers[port] = 0;
+      ingress_bytes[port] = 0;
+      egress_frame_cycles[port] = 0;
+      egress_words[port] = 0;
+      egress_bytes[port] = 0;
     end
-    generator_burst_max = 8;
-    generator_gap_max = 24;
-    set_generator('1, '1, 10);
-    measuring = 1'b1;
-    start = core_cycle;
-    measure_first = core_cycle;
-    wait_core(traffic_cycles > 0 ? traffic_cycles : 21000);
+    measure_first = core_cycle + 1;
+    measure_end = measure_first + window;
+    wait_core(window + 1);
+    measure_end = core_cycle;
     stop_traffic();
     wait_drained(20000);
-    measuring = 1'b0;
+
+    limit = 544.0 * real'(model.payload[0]) / real'(slot_length());
+    $display("%s: G %0d, Wn %0d, L %0d, P %0d, a beat offered in every cycle, %0d cycles from cycle %0d",
+             name, model.guard_cycles, model.window_cycles, model.schedule_length, model.payload[0], window,
+             measure_first);
+    $display("%s: payload limit P/(G + Wn) x 544 = %0.1f Gb/s per port", name, limit);
+    lowest_payload = 1.0e9;
+    lowest_accepted = 1.0e9;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      real cycle_rate;
+      real payload;
+      real accepted;
+      cycle_rate = (ingress_room_cycles[port] > 0) ?
+                   544.0 * real'(ingress_room_transfers[port]) / real'(ingress_room_cycles[port]) : 0.0;
+      if (cycle_rate < lowest_cycle_rate) lowest_cycle_rate = cycle_rate;
+      cycle_rate = (egress_frame_cycles[port] > 0) ?
+                   544.0 * real'(egress_words[port]) / real'(egress_frame_cycles[port]) : 0.0;
+      if (cycle_rate < lowest_cycle_rate) lowest_cycle_rate = cycle_rate;
+      payload = 8.0 * real'(egress_bytes[port]) / (real'(window) * period_ns);
+      accepted = 8.0 * real'(ingress_bytes[port]) / (real'(window) * period_ns);
+      if (payload < lowest_payload) lowest_payload = payload;
+      if (accepted < lowest_accepted) lowest_accepted = accepted;
+      $display("%s port %0d: payload sent %0.1f Gb/s, accepted %0.1f Gb/s, %0d beats in %0d cycles, %0d of %0d beats with room, %0d words in %0d frame cycles",
+               name, port, payload, accepted, ingress_transfers[port], window, ingress_room_transfers[port],
+               ingress_room_cycles[port], egress_words[port], egress_frame_cycles[port]);
+      if (egress_bytes[port] > 64 * longint'(model.payload[0]) * longint'(rotations) * NUM_DEST) begin
+        fail($sformatf("%s port %0d: more payload than %0d slots carry", name, port, rotations * NUM_DEST));
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    real own_payload;
+    real own_accepted;
+    real payload;
+    real accepted;
+
+    for (int port = 0; port < 4; port++) register_write(4'(port), PORT_REG_MIN_WORDS, (port < 2) ? 32'd12 : 32'd4);
+    sustained_phase("workload slot", 6, 8, own_payload, own_accepted);
+    for (int port = 0; port < 4; port++) check_top_counters(port);
+    $display("FIGURE sustained_own_slot_gbps %0.1f", own_payload);
+    $display("FIGURE accepted_own_slot_gbps %0.1f", own_accepted);
+
+    // the shortest legal slot, whose window gives the activity for power
+    sustained_phase("shortest slot", GUARD_MIN, 8, payload, accepted);
+    $display("FIGURE sustained_gbps %0.1f", payload);
+    $display("FIGURE accepted_gbps %0.1f", accepted);
+    $display("FIGURE workload_from_ns %0.0f", real'(measure_first) * period_ns);
+    $display("FIGURE workload_to_ns %0.0f", real'(measure_end) * period_ns);
+    $display("FIGURE port_gbps %0.1f", lowest_cycle_rate);
 
     for (int port = 0; port < NUM_PORTS; port += 4) check_top_counters(port);
     register_read(4'd5, PORT_REG_LENGTH_ERRORS);
     register_read(UNIT_TOP, TOP_REG_SYNC_MISMATCHES);
-
-    lowest = 544.0;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      ingress_rate = (ingress_valid_cycles[port] > 0) ?
-                     544.0 * real'(ingress_transfers[port]) / real'(ingress_valid_cycles[port]) : 0.0;
-      egress_rate = (egress_frame_cycles[port] > 0) ?
-                    544.0 * real'(egress_words[port]) / real'(egress_frame_cycles[port]) : 0.0;
-      $display("port %0d: %0d of %0d ingress cycles, %0d of %0d egress cycles, %0d stalls, largest region use %0d",
-               port, ingress_transfers[port], ingress_valid_cycles[port], egress_words[port],
-               egress_frame_cycles[port], model.stall_cycles[port], model.max_used[port]);
-      if (ingress_rate < lowest) lowest = ingress_rate;
-      if (egress_rate < lowest) lowest = egress_rate;
-    end
-    payload_rate = 8.0 * real'(payload_bytes) / (real'(measure_last - measure_first) * period_ns);
-    $display("FIGURE port_gbps %0.1f", lowest);
-    $display("FIGURE payload_gbps %0.1f", payload_rate);
-
-    // the traffic window, for an activity window in the power analysis
-    $display("FIGURE workload_from_ns %0.0f", real'(measure_first) * period_ns);
-    $display("FIGURE workload_to_ns %0.0f", real'(measure_last) * period_ns);
   endtask
 
   // traffic on every port to the destination of a one-entry schedule
@@ -2184,6 +2249,7 @@ module bag_tb;
     end
     if ($value$plusargs("cycles=%d", value)) traffic_cycles = value;
     if ($test$plusargs("ring_log")) ring_log = 1'b1;
+    if ($test$plusargs("keep_going")) keep_going = 1'b1;
     period_ps = int'(period_ns * 1000.0 + 0.5);
     core_high_ps = period_ps / 2;
     core_low_ps = period_ps - core_high_ps;
@@ -2227,10 +2293,14 @@ module bag_tb;
       generator_dests[port] = '0;
       generator_max_words[port] = 1;
       burst_left[port] = 0;
-      ingress_valid_cycles[port] = 0;
+      next_dest[port] = 0;
+      ingress_room_cycles[port] = 0;
+      ingress_room_transfers[port] = 0;
       ingress_transfers[port] = 0;
+      ingress_bytes[port] = 0;
       egress_frame_cycles[port] = 0;
       egress_words[port] = 0;
+      egress_bytes[port] = 0;
       in_frame[port] = 1'b0;
       frame_words[port] = 0;
       frame_pads[port] = 0;

@@ -18,9 +18,9 @@ $(BAG_PORT_BUILD)/7_route.odb: $(BAG_PORT_BUILD)/6_cts.odb $(call content,bag_po
 
 # ECO round on extracted wires, in both modes
 $(BAG_PORT_BUILD)/8_eco.odb: $(BAG_PORT_BUILD)/7_route.odb \
-    $(call content,bag_port_8_eco,flow/eco.tcl flow/shift_mode.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_port_eco.tcl))
+    $(call content,bag_port_8_eco,flow/eco.tcl flow/shift_mode.tcl flow/bag_port/eco_supply.tcl $(BAG_PORT_SDC) $(BAG_PORT_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_port_eco.tcl))
 	ECO_BUILD=$(BAG_PORT_BUILD) ECO_LEVEL=bag_port ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=4 ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_PORT_SDC) \
-	  ECO_SHIFT_SDC=$(BAG_PORT_SHIFT_SDC) ECO_VIEWS= ECO_PRE= ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_HOOKS=$(LAYOUT_HOOKS) \
+	  ECO_SHIFT_SDC=$(BAG_PORT_SHIFT_SDC) ECO_VIEWS= ECO_PRE= ECO_POST=flow/bag_port/eco_supply.tcl ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) flow/eco.tcl > $(BAG_PORT_BUILD)/8_eco.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/8_eco.log; exit 1)
 	cat $(BAG_PORT_BUILD)/eco_report.txt
 

@@ -56,7 +56,7 @@ $(BAG_TOP_BUILD)/%.odb:
 $(BAG_TOP_BUILD)/8_eco.odb: $(BAG_TOP_BUILD)/7_route.odb \
     $(call content,bag_top_8_eco,flow/eco.tcl flow/shift_mode.tcl flow/bag_top/eco_clock.tcl flow/bag_top/clock_offset.tcl scripts/flat_timing.tcl $(BAG_TOP_SDC) $(BAG_TOP_SHIFT_SDC) $(wildcard $(LAYOUT_HOOKS)/bag_top_eco.tcl))
 	ECO_BUILD=$(BAG_TOP_BUILD) ECO_LEVEL=bag_top ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=8 ECO_THREADS=$(TOOL_THREADS) ECO_SDC=$(BAG_TOP_SDC) \
-	  ECO_SHIFT_SDC=$(BAG_TOP_SHIFT_SDC) ECO_VIEWS=$(BAG_PORT_BUILD) ECO_PRE=flow/bag_top/eco_clock.tcl BAG_PORT_VIEWS=$(BAG_PORT_BUILD) ECO_FLAT_TIMER='$(LAYOUT)' ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOOKS=$(LAYOUT_HOOKS) \
+	  ECO_SHIFT_SDC=$(BAG_TOP_SHIFT_SDC) ECO_VIEWS=$(BAG_PORT_BUILD) ECO_PRE=flow/bag_top/eco_clock.tcl ECO_POST= BAG_PORT_VIEWS=$(BAG_PORT_BUILD) ECO_FLAT_TIMER='$(LAYOUT)' ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) flow/eco.tcl > $(BAG_TOP_BUILD)/8_eco.log 2>&1 || (tail -20 $(BAG_TOP_BUILD)/8_eco.log; exit 1)
 	cat $(BAG_TOP_BUILD)/eco_report.txt
 

@@ -96,6 +96,11 @@ if {$misses > 0} {
   close $channel
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
+
+# level's own step after the round
+if {$::env(ECO_POST) ne ""} {
+  source $::env(ECO_POST)
+}
 set after [scene_slacks]
 
 set channel [open $build/eco_report.txt w]

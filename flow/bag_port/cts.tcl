@@ -79,7 +79,12 @@ foreach wire [[$block findNet VDD] getSWires] {
     }
   }
 }
-proc nearest_strap {straps x y name} {
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_core [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $block_x0 || $x > $block_x1 || $y < $block_y0 || $y > $block_y1} continue
   set nearest ""
   foreach strap $straps {
     lassign $strap strap_x strap_y0 strap_y1
@@ -87,18 +92,8 @@ proc nearest_strap {straps x y name} {
     if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
   }
   if {$nearest eq ""} {
-    error "cts: no VDD strap on M5 crosses $name"
+    error "cts: no VDD strap on M5 crosses [$inst getName]"
   }
-  return $nearest
-}
-
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk_core [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x < $block_x0 || $x > $block_x1 || $y < $block_y0 || $y > $block_y1} continue
-  set nearest [nearest_strap $straps $x $y [$inst getName]]
   $inst setLocation [expr {[$box xMin] + $nearest - $x}] [$box yMin]
   puts [format "cts: %s moved %.2f um along its row to the VDD strap at x %.2f" [$inst getName] \
     [expr {($nearest - $x) / double($dbu)}] [expr {$nearest / double($dbu)}]]
@@ -115,9 +110,6 @@ foreach inst [$block getInsts] {
 # bank has its own buffer. Bank 1's sit just north of the macro block. Bank 0's pins face bank 1
 # across a gap without rows, so its buffers sit in channels 16 rows below them, clear of the leaves'
 # rails. One buffer for all of bank 0 there still dropped 0.54% (run r08).
-# Each pin's buffer stands under its channel's VDD strap rather than at the pin. At the pin, 3 um along
-# the rails from the strap, it and the read data registers beside it dropped 0.54% at the workload's full
-# load (run r31a).
 proc add_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -146,7 +138,6 @@ foreach inst $macros {
   set block_north [expr {max($block_north, [[$inst getBBox] yMax] / double($dbu))}]
 }
 set row_step 0.27
-set leaf_width [expr {[[[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] getWidth] / double($dbu)}]
 dict for {bank members} $banks {
   set pin_y [lindex [clock_pin_position [lindex $members 0 0] wclk] 1]
   set bank_y [expr {$bank == 0 ? $pin_y - 16 * $row_step : $block_north + 4 * $row_step}]
@@ -165,10 +156,8 @@ dict for {bank members} $banks {
       set side [expr {$column % 2}]
       foreach pin {wclk rclk} step {0 4} {
         lassign [clock_pin_position $inst $pin] x y
-        set y [expr {$y - ($step + 8 * $side) * $row_step}]
-        set name macro_clock_bank${bank}_macro${column}_$pin
-        set strap_x [expr {[nearest_strap $straps [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $name] / double($dbu)}]
-        set leaf_net [add_clock_buffer $name BUFx6f_ASAP7_75t_L $half_net [expr {$strap_x - $leaf_width / 2}] $y]
+        set leaf_net [add_clock_buffer macro_clock_bank${bank}_macro${column}_$pin BUFx6f_ASAP7_75t_L $half_net \
+          $x [expr {$y - ($step + 8 * $side) * $row_step}]]
         [$inst findITerm $pin] connect $leaf_net
       }
     }

@@ -1,9 +1,12 @@
 name,figure,value
-bag_port,bench_payload_gbps,1092
+bag_port,bench_accepted_gbps,455.6
+bag_port,bench_accepted_own_slot_gbps,401.1
 bag_port,bench_port_gbps,544
 bag_port,bench_slot_latency,8
-bag_port,bench_workload_from_ns,26891
-bag_port,bench_workload_to_ns,46981
+bag_port,bench_sustained_gbps,458.9
+bag_port,bench_sustained_own_slot_gbps,398.3
+bag_port,bench_workload_from_ns,58201
+bag_port,bench_workload_to_ns,60384
 bag_port,cell_area_um2,5015
 bag_port,core_area_um2,16954.8
 bag_port,die_area_um2,17522.6
@@ -12,26 +15,29 @@ bag_port,exceptions,9
 bag_port,hold_slack_ns,0.008868
 bag_port,max_delays_ns,10.9412
 bag_port,period_ns,0.94118
-bag_port,power_mw,99.4732
-bag_port,setup_slack_ns,0.005203
+bag_port,power_mw,110.832
+bag_port,setup_slack_ns,0.005852
 bag_port,synth_cells,22346
 bag_port,timed_endpoints,40024
-bag_port,wire_length_um,235338
-bag_top,bench_payload_gbps,1092
+bag_port,wire_length_um,235385
+bag_top,bench_accepted_gbps,455.6
+bag_top,bench_accepted_own_slot_gbps,401.1
 bag_top,bench_port_gbps,544
 bag_top,bench_slot_latency,8
-bag_top,bench_workload_from_ns,26891
-bag_top,bench_workload_to_ns,46981
-bag_top,cell_area_um2,4714.34
+bag_top,bench_sustained_gbps,458.9
+bag_top,bench_sustained_own_slot_gbps,398.3
+bag_top,bench_workload_from_ns,58201
+bag_top,bench_workload_to_ns,60384
+bag_top,cell_area_um2,4683.46
 bag_top,core_area_um2,218433
 bag_top,die_area_um2,220581
 bag_top,excepted_endpoints,9196
 bag_top,exceptions,15
-bag_top,hold_slack_ns,0.005275
-bag_top,max_delays_ns,21.9181
+bag_top,hold_slack_ns,0.005934
+bag_top,max_delays_ns,21.9663
 bag_top,period_ns,0.94118
-bag_top,power_mw,803.72
-bag_top,setup_slack_ns,0.013071
+bag_top,power_mw,912.209
+bag_top,setup_slack_ns,0.007801
 bag_top,synth_cells,15099
 bag_top,timed_endpoints,40324
-bag_top,wire_length_um,1.40288e+06
+bag_top,wire_length_um,1.42839e+06

@@ -65,8 +65,8 @@ The view's arcs count from its clock pins, while the top's budgets count from th
 reference register (``bag_top_CORNER_clocks.tsv``). A chip-level run that holds the view to the top's budgets
 must move them by that arrival, as ``scripts/handoff_check.tcl`` does: an input is launched at the register's
 late arrival and captured at the pin's early one in setup, and the other way round in hold, and outputs are the
-mirror image. At SS in run r30 the ``clk_core`` reference arrives at 535.0 ps early and 611.3 ps late, and
-``clk_ring`` at 554.3 and 632.4 ps.
+mirror image. At SS in run r32 the ``clk_core`` reference arrives at 556.8 ps early and 641.4 ps late, and
+``clk_ring`` at 548.4 and 625.9 ps.
 
 Note that:
 
@@ -102,20 +102,20 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r30 (release 1.5), ``make signoff``
-from a clean checkout of ``6777c3a``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r32 (release 1.6), ``make signoff``
+from a clean checkout of ``7a8abd7``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
 ============ ==================================== ===========================================================
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
-``bag_port`` netlist with SPEF and SDC            32,226 instances, setup +6.6 ps, hold +28.4 ps at SS
-``bag_port`` physical netlist                     80,141 instances (47,915 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            36,482 instances, setup +13.3 ps, hold +20.5 ps at SS
-``bag_top``  physical netlist                     283,808 instances (247,326 physical), as in the DEF
+``bag_port`` netlist with SPEF and SDC            32,226 instances, setup +5.6 ps, hold +28.4 ps at SS
+``bag_port`` physical netlist                     80,155 instances (47,929 fill, decap and taps), as in the DEF
+``bag_top``  netlist with SPEF and SDC            36,575 instances, setup +8.3 ps, hold +23.9 ps at SS
+``bag_top``  physical netlist                     286,361 instances (249,786 physical), as in the DEF
 ``bag_port`` GDS                                  top ``bag_port``, 138.672 x 126.36 um as the die, 116 cells,
                                                   ``fakeregfile_128x64`` an empty cell
-``bag_top``  GDS                                  top ``bag_top``, 664.2 x 332.1 um as the die, 143 cells
+``bag_top``  GDS                                  top ``bag_top``, 664.2 x 332.1 um as the die, 145 cells
 ============ ==================================== ===========================================================
 
 Port timing
@@ -127,9 +127,9 @@ partition view (without the shared clock-path credit, which the view can't hold)
 slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
 amount.
 
-Against its own netlist the view holds every port group within 2.72 ps (``ig*_tdata`` hold, at
-``ig3_tdata[186]``), and against sign-off every input group within 3.10 ps (the same port), while the outputs
-are the more pessimistic by the shared clock-path credit (about 82 ps). The check passes. In run r28, with the
+Against its own netlist the view holds every port group within 2.62 ps (``ig*_tdata`` hold, at
+``ig5_tdata[195]``), and against sign-off every input group within 3.47 ps (the same port), while the outputs
+are the more pessimistic by the shared clock-path credit (about 90 ps). The check passes. In run r28, with the
 south row's ingress buffers placed freely, the largest difference was 7.01 ps at ``ig0_tdata[477]`` and the
 check failed; in release 1.4 (run r25) it was 5.24 ps, and in run r24 6.06 ps, all on ``ig0_tdata``.
 
@@ -137,12 +137,12 @@ check failed; in release 1.4 (run r25) it was 5.24 ps, and in run r24 6.06 ps, a
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  50.5         51.3       1.4
-``ig*_tdata``     hold   75.4         77.0       3.1
-``ig*_tkeep``     setup  13.1         14.2       1.3
-``ig*_tuser``     setup  22.1         23.3       1.3
-``ig*_tvalid``    setup  48.7         49.9       1.3
-``scan_in``       setup  93.3         94.3       1.5
+``ig*_tdata``     setup  31.2         32.8       1.7
+``ig*_tdata``     hold   60.3         62.2       3.5
+``ig*_tkeep``     setup  7.8          9.1        1.6
+``ig*_tuser``     setup  23.9         25.1       1.6
+``ig*_tvalid``    setup  38.0         39.5       1.5
+``scan_in``       setup  123.9        125.3      1.6
 ================= ====== ============ ========== ============
 
 The difference column is the largest over the group's ports, not the difference of the two worst slacks. The
@@ -150,7 +150,7 @@ view presents an input's port net only as a load on the chip's driver, while the
 time it as a resistive wire, so where that net is long the driver's delay and slew differ. This is a limit of a
 Liberty timing view. Placed freely, the south row's ingress buffers sat up to 70 um from their pins (run r28),
 and those inputs set the largest differences; they now stand at their pins (specification, section Floorplan),
-and the largest difference is 3.1 ps.
+and the largest difference is 3.5 ps.
 
 In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs
 that enter a partition differed from sign-off by up to 34.2 ps. Both now read sign-off's extraction.

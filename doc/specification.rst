@@ -135,8 +135,9 @@ SS). The macros' 50 ps hold on about 1,300 inputs is then met without a string o
 read path gains the same time. The write path has hundreds of picoseconds to spare for it. An input still short
 of hold gets a single delay cell.
 
-The branch has two levels: one buffer for each bank, tapped on the clock port's own net, and one buffer beside
-each macro clock pin (``wclk`` and ``rclk`` apart). The rows of a 6 um macro channel take their supply through
+The branch has two levels: one buffer for each bank, tapped on the clock port's own net, and one buffer for each
+macro clock pin (``wclk`` and ``rclk`` apart), placed beside the pin and moved along its row under the channel's
+VDD strap after the ECO round (section Power and IR drop). The rows of a 6 um macro channel take their supply through
 a single pair of M5 straps, and the clock buffers of the two macros that face a channel once drew 130 uA
 through one via stack there (1.3% of static drop, run r08). So every clock buffer in a channel sits on its own
 pair of rails, four rows from the next, and bank 1's buffer sits just north of the macro block. Bank 0's pins
@@ -345,12 +346,17 @@ which the top's M7 straps cross and drop onto.
 
 The macro power is the specification's 3.5 mW per macro at one access per cycle, or 56 mW for a partition's
 sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
-it is accessed, and the power analysis counts 93.5 mW for the sixteen at the workload's activity (run r10).
-The analysis is therefore the more pessimistic one, and no macro power is set in its place. The partition
-draws 99.4 mW in all and drops 0.41% (run r25).
+it is accessed, and the power analysis counts 93.7 mW for the sixteen at the workload's activity (run r32).
+The analysis is therefore the more pessimistic one, and no macro power is set in its place. At the workload's
+full load (a beat offered in every cycle at the shortest legal slot) the partition draws 110.8 mW in all and
+drops 0.36% on VDD and 0.42% on VSS (run r32). A row in a channel of the macro block takes its supply from the
+channel's one VDD strap pair on M5, so each macro clock pin's buffer is moved under that strap after the
+partition's ECO round, with only its own nets routed again. At the pin, 3 um along the rails from it, the buffer
+and the read data registers beside it dropped 0.54% (run r31a). Moved in the clock tree stage instead, the
+buffers changed the partition's port timing by up to 30 ps and the top did not route (run r31).
 
-The block draws 802 mW at the workload, 795 mW of it in the eight partitions, and all of it through the
-top's grid. Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
+The block draws 912 mW at the workload's full load, 887 mW of it in the eight partitions, and all of it
+through the top's grid (run r32). Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
 routing and the deck allow: M7 straps every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and a
 column of three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On
 the earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on
@@ -363,11 +369,11 @@ straps and bumps fell differently on each column, and the same partition read 8.
 
 The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, on the
 line through the partition's centre, and the current runs on the partition's own M6 to the top's nearest M7
-strap of its rail. On the aligned grid every partition reads the same, 13.8 to 14.2 mV, and the top drops
-2.03% on VDD and 2.03% on VSS (run r25). With the partition's 0.41%, the two levels add up to 2.43% on VDD.
-The project's own check ``make ir_spread`` puts each partition cell's and macro's power on the partition
-straps above it instead and solves the same grid with the same bumps. It reads 0.69% on VDD and 0.68% on VSS,
-and 1.10% and 1.08% with the partition's own drop (run r25).
+strap of its rail. On the aligned grid every partition reads about the same, and the top drops 2.26% on VDD
+and 2.27% on VSS (run r32). With the partition's own drop the two levels add up to 2.62% on VDD and 2.69% on
+VSS. The project's own check ``make ir_spread`` puts each partition cell's and macro's power on the partition
+straps above it instead and solves the same grid with the same bumps. It reads 0.70% on VDD and 0.62% on VSS,
+and 1.06% and 1.04% with the partition's own drop (run r32).
 
 Timing budget
 -------------

@@ -79,6 +79,13 @@ r29   1216cc2  bag_port      sign-off       +5.2      0          +8.9        0  
 r30   6777c3a  bag_port      sign-off       +5.2      0          +8.9        0           0      5,015 (56.8%)
 r30   6777c3a  bag_top       sign-off       +13.1     0          +5.3        0           0      4,714 (66.5%)
 r30a  n/a      bag_top       ECO            +14.6     0          +8.3        n/a         0      n/a
+r31a  n/a      bag_port      power and ir   n/a       n/a        n/a         n/a         n/a    n/a
+r31b  n/a      bag_port      ECO            +3.2      0          +9.7        n/a         0      n/a
+r31   0c96ac8  bag_port      sign-off       +10.4     0          +9.1        0           0      5,004 (56.7%)
+r31   0c96ac8  bag_top       route          n/a       n/a        n/a         0           453    n/a
+r32a  n/a      bag_port      ECO            -0.3      0          +9.4        n/a         0      n/a
+r32   7a8abd7  bag_port      sign-off       +5.9      0          +8.9        0           0      5,015 (56.8%)
+r32   7a8abd7  bag_top       sign-off       +7.8      0          +5.9        0           0      4,683 (66.5%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -119,6 +126,14 @@ r29a is the ECO stage of ``1216cc2`` run on r28's routed top, and r30a that stag
 setup weighed, run on r30's routed top; their figures are the layout tool's own after the ECO round (r30a's
 the same as r30's, since it chose the same cells). From r25 on, the Overflow column
 is the global router's final overflow, read from the route stage's log.
+
+r31a, r31b, r31, r32a and r32 have one record, "r31: throughput at full load, and power at that load". r31a is
+the sign-off command's power and ir checks with the full-load activity on the layouts of ``c2b5c5d`` (release
+1.5's, built again); r31b and r32a are the partition built again on release 1.5's placement from its clock tree
+stage with ``0c96ac8`` and from its ECO stage with ``7a8abd7``, with the layout tool's figures after the ECO
+round. r31 and r32 are ``make signoff`` from a clean
+checkout of the commit shown; r31's top stopped at its route stage with the router's violations shown, and r32 is
+release 1.6.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

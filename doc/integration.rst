@@ -7,8 +7,13 @@ two rows of four around a central spine, with the schedule, slot timer, counters
 Each port takes one 512-bit AXI4-Stream word per cycle from the packet processor and sends framed bursts to the TX
 PCS at 1.0625 GHz, with no backpressure on egress. One word per cycle is 544 Gb/s. A slot of ``G + Wn`` cycles
 sends at most one burst of at most ``P`` payload words, so a port sustains at most ``P/(G + Wn)`` of that rate in
-payload, 469 Gb/s at ``P`` = 25, ``G`` = 2 and ``Wn`` = 27, and the line card is sized on that figure. The time-sync block marks schedule entry 0 with ``ts_sync``,
-and a controller on the 100 MHz register ring configures the block. What the block does at its pins and
+payload, 469 Gb/s at ``P`` = 25, ``G`` = 2 and ``Wn`` = 27. This holds for packets of ``P`` words offered in the
+order in which the rotation drains their destinations. A region holds one burst, so with shorter packets the
+head packet waits for its destination's slot while the other regions drain, and a port carries less: with
+packet lengths of mean about six words (40% of them one word), the lowest port sent 131.9 Gb/s of payload at
+``G`` = 6 and 159.7 Gb/s at ``G`` = 2 with the destinations in turn, and 87.4 Gb/s at ``G`` = 6 with random
+destinations (a probe of the testbench's workload, run record r31). The time-sync block marks schedule entry 0
+with ``ts_sync``, and a controller on the 100 MHz register ring configures the block. What the block does at its pins and
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 

@@ -91,6 +91,14 @@ flat_timing:
 	  --partition-signoff $(FLAT_TIMING_PARTITION) --constraints $(FLAT_TIMING_CONSTRAINTS) \
 	  --build $(FLAT_TIMING_BUILD)
 
+# spacing between via cuts over the whole die of each level
+.PHONY: via_spacing
+via_spacing:
+	python3 scripts/via_spacing.py --gds $(BAG_PORT_BUILD)/final.gds --layers V1,V2,V3,V4,V5 \
+	  --report build/checks/via_spacing/bag_port.txt; partition=$$?; \
+	python3 scripts/via_spacing.py --gds $(BAG_TOP_BUILD)/final.gds --report build/checks/via_spacing/bag_top.txt \
+	  && exit $$partition
+
 # the own checks that need the sign-off outputs, each on a bad input
 selftest_signoff:
 	python3 scripts/selftest.py --signoff

@@ -359,6 +359,34 @@ def invariant_false():
     return ["make", "-s", "mutant_proofs_on", "CASE=bad_packer_tail_fixed"]
 
 
+def vias_too_close():
+    # two pairs of V4 cuts, 24 nm apart face to face and 20 nm by 20 nm apart corner to corner, beside
+    # a pair at exactly the rule's 33 nm and one cut on each other layer
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("vias_too_close")
+    nm = 4
+
+    def cut(layer, x, y, size=24):
+        top.shapes(layout.layer(layer, 0)).insert(db.Box(x * nm, y * nm, (x + size) * nm, (y + size) * nm))
+
+    cut(45, 0, 0)
+    cut(45, 0, 48)
+    cut(45, 1000, 0)
+    cut(45, 1044, 44)
+    cut(45, 2000, 0)
+    cut(45, 2057, 0)
+    for layer in (21, 25, 35):
+        cut(layer, 0, 0, 18)
+    cut(55, 0, 0)
+    cut(65, 0, 0, 32)
+    cut(75, 0, 0, 32)
+    path = WORK / "vias_too_close.gds"
+    layout.write(str(path))
+    return ["python3", "scripts/via_spacing.py", "--gds", str(path)]
+
+
 CASES = [
     ("floorplan check, an ingress pin on the north edge", pin_moved),
     ("floorplan check, a die one site narrower", die_narrower),
@@ -372,6 +400,7 @@ CASES = [
     ("SLVT check, half the partition's cells renamed to SLVT", slvt_over_limit),
     ("IR sum, 3.1% on VSS over the two levels", ir_over_sum),
     ("pin table check, two ingress pins of ports 3 and 4 swapped", pins_swapped),
+    ("via spacing check, V4 cuts 24 nm apart face to face and 28 nm corner to corner", vias_too_close),
     ("memory remap check, a partition macro renamed", remap_macro_renamed),
     ("mutant proofs, a mutant that loses pad events", mutant_changes_output),
     ("mutant proofs, a false invariant on destination 1's tail", invariant_false),

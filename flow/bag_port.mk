@@ -64,7 +64,17 @@ $(BAG_PORT_BUILD)/views.sdc: $(call content,bag_port_views_sdc,$(BAG_PORT_SDC))
 	mkdir -p $(BAG_PORT_BUILD)
 	grep -v set_driving_cell $(BAG_PORT_SDC) > $@
 
-$(BAG_PORT_BUILD)/bag_port.lef: $(BAG_PORT_BUILD)/bag_port_ss.lib
+# The layout tool's abstract carries metal alone, so the top's router could set a cut within the cut
+# spacing of one of the partition's. The routed partition's cuts that the top can reach are added to
+# it as obstructions on their cut layers.
+ifeq ($(BAG_PORT_VIEW_SOURCE),final)
+$(BAG_PORT_LEF): $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/final.gds $(call content,bag_port_abstract,scripts/abstract_cuts.py)
+	python3 scripts/abstract_cuts.py --lef $(BAG_PORT_BUILD)/bag_port_metal.lef --gds $(BAG_PORT_BUILD)/final.gds \
+	  --macro bag_port --output $@ > $(BAG_PORT_BUILD)/abstract_cuts.log 2>&1 || (tail -20 $(BAG_PORT_BUILD)/abstract_cuts.log; exit 1)
+else
+$(BAG_PORT_LEF): $(BAG_PORT_BUILD)/bag_port_ss.lib
+	cp $(BAG_PORT_BUILD)/bag_port_metal.lef $@
+endif
 
 $(BAG_PORT_BUILD)/bag_port_%.lib: $(BAG_PORT_BUILD)/$(BAG_PORT_VIEW_SOURCE).odb $(BAG_PORT_BUILD)/views.sdc $(call content,bag_port_views,flow/bag_port/views.tcl)
 	BAG_PORT_BUILD=$(BAG_PORT_BUILD) BAG_PORT_THREADS=$(TOOL_THREADS) BAG_PORT_VIEW_SOURCE=$(BAG_PORT_VIEW_SOURCE) \

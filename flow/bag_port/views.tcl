@@ -45,6 +45,6 @@ if {$corner eq "SS"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $build/bag_port.lef
+  write_abstract_lef $build/bag_port_metal.lef
 }
 write_timing_model -library_name bag_port_$name $build/bag_port_$name.lib

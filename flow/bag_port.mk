@@ -58,7 +58,8 @@ BAG_PORT_LEF := $(BAG_PORT_BUILD)/bag_port.lef
 BAG_PORT_LIB := $(BAG_PORT_BUILD)/bag_port_ss.lib
 
 .PHONY: bag_port_views
-bag_port_views: $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_tt.lib $(BAG_PORT_BUILD)/bag_port_ff.lib
+bag_port_views: $(BAG_PORT_BUILD)/bag_port_ss.lib $(BAG_PORT_BUILD)/bag_port_tt.lib $(BAG_PORT_BUILD)/bag_port_ff.lib \
+  $(BAG_PORT_LEF)
 
 $(BAG_PORT_BUILD)/views.sdc: $(call content,bag_port_views_sdc,$(BAG_PORT_SDC))
 	mkdir -p $(BAG_PORT_BUILD)

@@ -149,8 +149,9 @@ Review of the closing layouts against the frozen outline
 --------------------------------------------------------
 
 Release 1.4 (run r25) was read against the specification's Floorplan section and against its own margins (G1 to
-G3); G4 to G6 were found in the runs on the frozen outline (run record r27), and G7 in the runs at the workload's
-full load (run record r31).
+G3); G4 to G6 were found in the runs on the frozen outline (run record r27), G7 in the runs at the workload's
+full load (run record r31), and G8 in a DRC run of the top on windows that sign-off had not drawn (run record
+r33).
 
 ===== ======== ==================================================== ================================================ ================================
 ID    Severity Failing case                                         Fix                                              Covered by
@@ -161,31 +162,36 @@ G1    serious  The layouts were not on the outline frozen at RTL    Both floorpl
                and each budget change moved the abstract, its       hold die, core and origins exactly
                pins, the partition origins, the bumps and the pin
                tables
-G2    serious  The port registers met the 30 ps window at FF with   The ECO stage judges each window edge widened    r32 flat timing: met, -16.3 to
-               0.2 ps to spare, while the layout tool's parasitics  by the larger disagreement seen, models each     +23.7 ps at SS and -12.1 to
-               and sign-off's disagreed by 4 to 9 ps on those       partition's own shift, and also sizes the        +18.3 ps at FF, 6.3 ps to
+G2    serious  The port registers met the 30 ps window at FF with   The ECO stage judges each window edge widened    r34 flat timing: met, -17.0 to
+               0.2 ps to spare, while the layout tool's parasitics  by the larger disagreement seen, models each     +22.8 ps at SS and -11.6 to
+               and sign-off's disagreed by 4 to 9 ps on those       partition's own shift, and also sizes the        +16.6 ps at FF, 7.2 ps to
                clock paths                                          southern pins' repeaters                         spare (0.03 ps in r30)
-G3    minor    The hand-off check's largest difference, 5.24 ps     The south row's ingress buffers stand at their   r30 hand-off check, largest
-               against 6 ps, came from port wires of up to 90 um    pins, which routes once G5 is fixed; placed      difference 3.47 ps
+G3    minor    The hand-off check's largest difference, 5.24 ps     The south row's ingress buffers stand at their   r34 hand-off check, largest
+               against 6 ps, came from port wires of up to 90 um    pins, which routes once G5 is fixed; placed      difference 3.04 ps
                ahead of the south row's ingress buffers, which a    freely they sat 70 um away and the check failed
                chip-level run with the view cannot see              at 7.01 ps (r28)
 G4    serious  On the frozen outline the partition dropped 0.58%    The tree's first-level buffers move along their  partition sign-off ir, r27f
                on VDD against 0.5%: the tree builder put its        row to the channel's VDD strap; moved out of
                first-level BUFx16f in a macro channel, 3.3 um       the block instead, they put the ingress port
                along the rail from the channel's one strap          registers 20 ps after the egress ones (r27c)
-G5    serious  On the frozen outline the top's detailed routing     M6 is closed to the top from 1.5 um below the    r27j, r28, r30 and r32: no router
+G5    serious  On the frozen outline the top's detailed routing     M6 is closed to the top from 1.5 um below the    r27j, r28, r30, r32, r34: no router
                leaves 45 to 102 violations, most of them shorts     south row's pin edge to 0.6 um inside it, so     violation, global router
                on M7, at the southern partitions' pin edge (r27c,   the northern ingress wires turn south of it and  overflow 0
                r27e to r27i), where the global router saw no        each southern ingress wire reaches its pin from
                overflow                                             below
-G6    serious  The ECO stage's clock sizing took the smallest       The sizing reads setup at SS and hold at FF of   r32 sign-off slack
-               window edge and moved the northern partitions 12.6   each partition's port paths, moves them with     (+7.8 ps) and flat timing
-               to 13.5 ps earlier at SS, and the northern ingress,  each choice and charges each ps short of the     (+9.9 ps)
+G6    serious  The ECO stage's clock sizing took the smallest       The sizing reads setup at SS and hold at FF of   r34 sign-off slack
+               window edge and moved the northern partitions 12.6   each partition's port paths, moves them with     (+4.9 ps) and flat timing
+               to 13.5 ps earlier at SS, and the northern ingress,  each choice and charges each ps short of the     (+6.3 ps)
                which crosses a southern partition unbuffered,       ECO round's margins twice; no edge may pass 27
                missed setup at sign-off by 0.04 ps (r28)            ps where some choice stays inside
-G7    serious  At the workload's full load the partition dropped    After the ECO round each of these buffers moves  r32 partition sign-off ir: 0.36%
+G7    serious  At the workload's full load the partition dropped    After the ECO round each of these buffers moves  r34 partition sign-off ir: 0.36%
                0.54% on VDD against 0.5% (r31a): each macro clock   along its row under the strap, and only its nets on VDD, 0.42% on VSS
                pin's buffer stood 3 um along the rails from its     are routed again; moved in the clock tree stage,
                channel's one VDD strap, beside read data registers  they changed the port timing by up to 30 ps and
                that now switch in every cycle                       the top did not route (r31)
+G8    serious  The top's router set a V4 cut 24 nm from one of the  The partition's abstract carries each of its     r34 via spacing check: no pair
+               partition's, against 33 nm, at the end of            cuts that the top can reach as an obstruction    under the rules on V1 to V7 at
+               ``u_port0``'s ``ig_tlast`` pin: the abstract         on its cut layer; the own check measures every   either level, and seen to fail
+               carried metal only, and sign-off's drc, on a fifth   via pair over the whole die of both levels       on cuts 24 nm apart; r34
+               of the top's windows, passed release 1.6                                                              sign-off drc
 ===== ======== ==================================================== ================================================ ================================

@@ -19,7 +19,9 @@ File                             Source                                         
 ================================ ============================================================ ===========
 ``LEVEL.gds``                    the flow's ``final.gds``, the routed DEF merged with the     none
                                  cell layouts (and at the top with the partition's GDS)
-``bag_port.lef``                 the partition's abstract, ``flow/bag_port/views.tcl``        none
+``bag_port.lef``                 the partition's abstract, ``flow/bag_port/views.tcl``, with  none
+                                 the cuts that the top can reach added by
+                                 ``scripts/abstract_cuts.py``
 ``bag_top.lef``                  ``write_abstract_lef`` in ``flow/bag_top/views.tcl``          none
 ``bag_port_CORNER.lib``          ``flow/bag_port/views.tcl``, one session a corner            SS, TT, FF
 ``bag_top_CORNER.lib``           ``write_timing_model`` in ``flow/bag_top/views.tcl``, one    SS, TT, FF
@@ -65,8 +67,8 @@ The view's arcs count from its clock pins, while the top's budgets count from th
 reference register (``bag_top_CORNER_clocks.tsv``). A chip-level run that holds the view to the top's budgets
 must move them by that arrival, as ``scripts/handoff_check.tcl`` does: an input is launched at the register's
 late arrival and captured at the pin's early one in setup, and the other way round in hold, and outputs are the
-mirror image. At SS in run r32 the ``clk_core`` reference arrives at 556.8 ps early and 641.4 ps late, and
-``clk_ring`` at 548.4 and 625.9 ps.
+mirror image. At SS in run r34 the ``clk_core`` reference arrives at 558.6 ps early and 642.5 ps late, and
+``clk_ring`` at 555.8 and 635.9 ps.
 
 Note that:
 
@@ -102,8 +104,8 @@ port timing of the top at SS         the view against the netlist session, and a
 Results
 ~~~~~~~
 
-These figures come from ``make handoff`` and ``make handoff_check`` in run r32 (release 1.6), ``make signoff``
-from a clean checkout of ``7a8abd7``, on the same layouts and sign-off runs as the rest of that run.
+These figures come from ``make handoff`` and ``make handoff_check`` in run r34 (release 1.7), ``make signoff``
+from a clean checkout of ``ef81c76``, on the same layouts and sign-off runs as the rest of that run.
 
 ============ ==================================== ===========================================================
 Level        Read back                            Result
@@ -111,8 +113,8 @@ Level        Read back                            Result
 both         LEF and Liberty, SS, TT, FF          1,166 pins (partition) and 9,082 (top), none unmatched
 ``bag_port`` netlist with SPEF and SDC            32,226 instances, setup +5.6 ps, hold +28.4 ps at SS
 ``bag_port`` physical netlist                     80,155 instances (47,929 fill, decap and taps), as in the DEF
-``bag_top``  netlist with SPEF and SDC            36,575 instances, setup +8.3 ps, hold +23.9 ps at SS
-``bag_top``  physical netlist                     286,361 instances (249,786 physical), as in the DEF
+``bag_top``  netlist with SPEF and SDC            36,577 instances, setup +4.8 ps, hold +25.0 ps at SS
+``bag_top``  physical netlist                     286,382 instances (249,805 physical), as in the DEF
 ``bag_port`` GDS                                  top ``bag_port``, 138.672 x 126.36 um as the die, 116 cells,
                                                   ``fakeregfile_128x64`` an empty cell
 ``bag_top``  GDS                                  top ``bag_top``, 664.2 x 332.1 um as the die, 145 cells
@@ -127,8 +129,8 @@ partition view (without the shared clock-path credit, which the view can't hold)
 slack. The bound is 6 ps either way, except that against sign-off an output may be the more pessimistic by any
 amount.
 
-Against its own netlist the view holds every port group within 2.62 ps (``ig*_tdata`` hold, at
-``ig5_tdata[195]``), and against sign-off every input group within 3.47 ps (the same port), while the outputs
+Against its own netlist the view holds every port group within 2.82 ps (``ig*_tdata`` hold, at
+``ig3_tdata[64]``), and against sign-off every input group within 3.04 ps (the same port), while the outputs
 are the more pessimistic by the shared clock-path credit (about 90 ps). The check passes. In run r28, with the
 south row's ingress buffers placed freely, the largest difference was 7.01 ps at ``ig0_tdata[477]`` and the
 check failed; in release 1.4 (run r25) it was 5.24 ps, and in run r24 6.06 ps, all on ``ig0_tdata``.
@@ -137,12 +139,12 @@ check failed; in release 1.4 (run r25) it was 5.24 ps, and in run r24 6.06 ps, a
 Ports             Check  Sign-off     View (ps)  Difference
                          (ps)                    (ps)
 ================= ====== ============ ========== ============
-``ig*_tdata``     setup  31.2         32.8       1.7
-``ig*_tdata``     hold   60.3         62.2       3.5
-``ig*_tkeep``     setup  7.8          9.1        1.6
-``ig*_tuser``     setup  23.9         25.1       1.6
-``ig*_tvalid``    setup  38.0         39.5       1.5
-``scan_in``       setup  123.9        125.3      1.6
+``ig*_tdata``     setup  34.3         35.2       -1.3
+``ig*_tdata``     hold   61.7         63.0       3.0
+``ig*_tkeep``     setup  4.9          5.2        1.0
+``ig*_tuser``     setup  23.3         23.9       1.0
+``ig*_tvalid``    setup  36.9         37.7       0.8
+``scan_in``       setup  120.0        120.6      1.5
 ================= ====== ============ ========== ============
 
 The difference column is the largest over the group's ports, not the difference of the two worst slacks. The
@@ -150,7 +152,7 @@ view presents an input's port net only as a load on the chip's driver, while the
 time it as a resistive wire, so where that net is long the driver's delay and slew differ. This is a limit of a
 Liberty timing view. Placed freely, the south row's ingress buffers sat up to 70 um from their pins (run r28),
 and those inputs set the largest differences; they now stand at their pins (specification, section Floorplan),
-and the largest difference is 3.5 ps.
+and the largest difference is 3.0 ps.
 
 In run r16 the view and its netlist session read the flow's own extraction (``final.spef``), and the inputs
 that enter a partition differed from sign-off by up to 34.2 ps. Both now read sign-off's extraction.
@@ -165,4 +167,6 @@ Not covered
 
 The partition's timing views are not compared with any netlist or sign-off figure here. Their abstract and
 Liberty pins are matched, and they are read at every corner and linked. The shift mode and the TT and FF views of
-the top are read and linked but not compared. The GDS is not checked for DRC or LVS, which sign-off does.
+the top are read and linked but not compared. The GDS is not checked for DRC or LVS, which sign-off does. The
+top's abstract carries metal only, without the partition's cut obstructions, so it does not show the chip's
+router the top's own via cuts near its pins.

@@ -17,9 +17,9 @@ with ``ts_sync``, and a controller on the 100 MHz register ring configures the b
 registers is given in the Shangqiu-BAG interface document, and how it is built in the Shangqiu-BAG
 specification. This note covers what the chip around it must provide.
 
-Figures below come from run r32 (release 1.6), ``make signoff`` from a clean checkout of commit ``7a8abd7``,
-where they name it. The partition of r32 is that of r30 up to its ECO round, after which its macro clock
-buffers move to their channels' VDD straps.
+Figures below come from run r34 (release 1.7), ``make signoff`` from a clean checkout of commit ``ef81c76``,
+where they name it. The partition of r34 is that of release 1.6 (run r32). The top is routed again on the
+partition's abstract with its via cuts, and its placement and clock tree are those of release 1.6.
 
 Clocks
 ------
@@ -45,19 +45,19 @@ reverse.
 ======================= ======== ======== ======== ============================================
 Mean arrival            SS       TT       FF       Source
 ======================= ======== ======== ======== ============================================
-``clk_core``, top       643.4 ps 493.7 ps 407.7 ps r32, sign-off clocks check
-``clk_ring``, top       632.5 ps 482.4 ps 395.8 ps r32, same
-``clk_core``, partition 246.7 ps 178.8 ps 142.6 ps r32, inside one partition from its own pin
+``clk_core``, top       644.7 ps 495.1 ps 409.2 ps r34, sign-off clocks check
+``clk_ring``, top       639.3 ps 487.6 ps 400.2 ps r34, same
+``clk_core``, partition 246.7 ps 178.8 ps 142.6 ps r34, inside one partition from its own pin
 ======================= ======== ======== ======== ============================================
 
 The top's insertion at FF is 0.63 of that at SS, so a chip tree with another ratio matches it at one corner only.
 The difference at the other corners comes out of the port budgets in the same way as any other offset.
 
-The top's registers that meet the ports lie within 16.9 ps of the mean at SS (r32, port skew, against 47 ps).
+The top's registers that meet the ports lie within 16.1 ps of the mean at SS (r34, port skew, against 47 ps).
 The partitions' port registers lie within 30 ps of the same mean, as the partition budgets need (see Port
-budgets): flat timing in r32 puts them at -16.3 to +23.7 ps at SS and -12.1 to +18.3 ps at FF, the northern
-row about 18 ps after the southern at SS on purpose. The latest northern registers are 6.3 ps inside the bound at
-SS and 11.7 ps at FF.
+budgets): flat timing in r34 puts them at -17.0 to +22.8 ps at SS and -11.6 to +16.6 ps at FF, the northern
+row about 22 ps after the southern at SS on purpose. The latest northern registers are 7.2 ps inside the bound at
+SS and 13.4 ps at FF.
 
 Resets
 ------
@@ -174,17 +174,17 @@ levels' drops add. Percentages are of the 0.7 V supply.
 ========================= =============== ================ ========== =====================================
 Drop                      VDD             VSS              Share      Run
 ========================= =============== ================ ========== =====================================
-Partition                 0.36% (2.5 mV)  0.42% (2.9 mV)   0.5%       r32, sign-off ir check
-Top, with the partitions  2.26% (15.8 mV) 2.27% (15.9 mV)  2.5%       r32, sign-off ir check
-Top, partitions spread    0.70% (4.9 mV)  0.62% (4.4 mV)   2.5%       r32, ``make ir_spread``
-Both levels               2.62%           2.69%            3%         r32, IR sum check
-Both levels, spread       1.06%           1.04%            3%         r32, ``make ir_spread``
+Partition                 0.36% (2.5 mV)  0.42% (2.9 mV)   0.5%       r34, sign-off ir check
+Top, with the partitions  2.26% (15.8 mV) 2.27% (15.9 mV)  2.5%       r34, sign-off ir check
+Top, partitions spread    0.70% (4.9 mV)  0.62% (4.4 mV)   2.5%       r34, ``make ir_spread``
+Both levels               2.62%           2.69%            3%         r34, IR sum check
+Both levels, spread       1.06%           1.04%            3%         r34, ``make ir_spread``
 ========================= =============== ================ ========== =====================================
 
 The sign-off command draws each partition's current on a line of nodes through its centre. ``make ir_spread``
 draws it where the partition's cells and macros are, on the partition straps above them (specification,
-section Power and IR drop). r32 read the bump list committed at ``6777c3a``, written from the power grid of
-the frozen-outline top, which r32 built again unchanged.
+section Power and IR drop). r34 read the bump list committed at ``6777c3a``, written from the power grid of
+the frozen-outline top, which r34 built again unchanged.
 
 Power at the sustained workload, TT corner. The activity is that of the testbench's run ``workload`` over its
 shortest-slot phase: a beat offered in every cycle on every port, full-size packets, ``G`` = 2 and ``Wn`` = 27,
@@ -194,9 +194,9 @@ carry at that slot.
 ========================= ============ ============================================
 Part                      Power        Run
 ========================= ============ ============================================
-One partition             110.8 mW     r32, of which 93.7 mW in the 16 macros
-Top's own cells           25.6 mW      r32
-Block                     912 mW       r32, eight partitions and the top
+One partition             110.8 mW     r34, of which 93.7 mW in the 16 macros
+Top's own cells           25.6 mW      r34
+Block                     912 mW       r34, eight partitions and the top
 ========================= ============ ============================================
 
 The power and IR figures are estimates. The macro's Liberty view is typical only and is the only source of its
@@ -217,7 +217,7 @@ Scan
 
 Every flop is on one of 53 chains, and each chain stays in one clock domain. Chain ``k`` of port ``p`` runs from
 ``scan_in[5+6p+k]`` to ``scan_out[5+6p+k]``, and chains 0 to 4 are the top's. The ASAP7 scan flop has an inverted
-output, so some chains invert. Lengths and inversions are those of the scan shift check in r32
+output, so some chains invert. Lengths and inversions are those of the scan shift check in r34
 (``make scan_shift_block``, 61,176 flops, every chain passing):
 
 ==================== ====== ================================= ===================== ==========
@@ -279,14 +279,14 @@ file is made and how it was read back.
 Limits and open items
 ---------------------
 
-Both levels give SIGNOFF PASS in r32 and every one of the block's own checks passes; the pending list is
+Both levels give SIGNOFF PASS in r34 and every one of the block's own checks passes; the pending list is
 empty. The items below are margins to keep and limits of the kit, the macro model or the flow.
 
-- The top meets setup by 7.8 ps and hold by 5.9 ps in sign-off, and flat timing across the levels by 9.9 ps
-  and 6.0 ps. The chip's clock must reach the block's pins as the insertion table above assumes, or these
-  margins go first. The partitions' latest port registers stand 23.7 ps after the top's mean at SS, 6.3 ps
+- The top meets setup by 4.9 ps and hold by 6.1 ps in sign-off, and flat timing across the levels by 6.3 ps
+  and 6.1 ps. The chip's clock must reach the block's pins as the insertion table above assumes, or these
+  margins go first. The partitions' latest port registers stand 22.8 ps after the top's mean at SS, 7.2 ps
   inside the 30 ps that the partition budgets allow.
-- The top's timing view reads every input within 3.47 ps of sign-off (``ig5_tdata[195]``, hold; hand-off
+- The top's timing view reads every input within 3.04 ps of sign-off (``ig3_tdata[64]``, hold; hand-off
   check's bound 6 ps). The south row's ingress buffers stand at their pins, so the port nets that the view
   presents only as a load on the chip's driver are short.
 - The kit has no layout of ``fakeregfile_128x64``. The GDS of both levels places each macro as a cell with no
@@ -295,12 +295,17 @@ empty. The items below are margins to keep and limits of the kit, the macro mode
 - The macro has a typical-only Liberty view (218 ps access, 50 ps setup and hold), derated by 10% in sign-off.
   Every timing, power and IR figure that touches a macro is an estimate.
 - The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal to the cells' pins and the macros
-  were not checked inside, and no antenna check was run. DRC ran on sampled windows.
+  were not checked inside, and no antenna check was run. DRC ran on sampled windows, a fifth of the top's.
+  The spacing of via cuts on V1 to V7 was measured over the whole die of both levels by the block's own check,
+  and metal spacing was not measured outside those windows.
+- The top's LEF abstract carries metal only. It does not show the top's via cuts at the ends of its pins, so
+  the chip's router can set a cut closer to one of them than the kit allows (33 nm on V4 and V5), and only a
+  DRC of the chip's GDS with the block merged in will find it.
 - The equivalence of the partition's netlist rests on 20,000 random cycles for 128 of its 24,191 compare points
   (the CRC's partial sums), and was checked only with ``scan_en`` at 0.
-- The block has 294,247 placed cells over the levels (36,567 at the top, 32,210 in each partition, run r32)
+- The block has 294,249 placed cells over the levels (36,569 at the top, 32,210 in each partition, run r34)
   against the planned 208,000; release 1.0 gave 193,796 for 38,855 and 30,887, a sum that was wrong. The
-  top's count includes the port buffers, the spine buffers of the crossings and 8,034 hold cells, many of them
+  top's count includes the port buffers, the spine buffers of the crossings and 8,040 hold cells, many of them
   in the shift mode's chains; each partition has 5,736.
 - The block is built on the outline frozen at RTL freeze (664.2 x 332.1 um, partitions 138.672 x 126.36 um),
   and the generated pin tables and the bump list give its pins and bumps. Release 1.4's layouts were 663.12 x

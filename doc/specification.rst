@@ -336,6 +336,11 @@ Partitions route on M1 to M6. A third of the M6 tracks over a partition (bands o
 free for the top's crossing wires, which run on M6 and M7. The partition also keeps its own M6 off 0.6 um along
 its south and north edges and its M5 off 0.6 um along its west edge, where the top reaches its pins.
 
+The partition's abstract carries its metal as the layout tool writes it, and also each of its via cuts that
+the top can reach, as an obstruction on that cut layer. Without them the top's router kept metal spacing to the
+partition but not cut spacing, and set a V4 24 nm from the partition's own at the end of an ingress pin (run
+r33a). A cut is left out where the abstract's obstruction covers the metal around it on either of its layers.
+
 Power and IR drop
 -----------------
 
@@ -346,17 +351,17 @@ which the top's M7 straps cross and drop onto.
 
 The macro power is the specification's 3.5 mW per macro at one access per cycle, or 56 mW for a partition's
 sixteen. The macro's Liberty view gives 1.345 pJ on every edge of each of its two clock pins, whether or not
-it is accessed, and the power analysis counts 93.7 mW for the sixteen at the workload's activity (run r32).
+it is accessed, and the power analysis counts 93.7 mW for the sixteen at the workload's activity (run r34).
 The analysis is therefore the more pessimistic one, and no macro power is set in its place. At the workload's
 full load (a beat offered in every cycle at the shortest legal slot) the partition draws 110.8 mW in all and
-drops 0.36% on VDD and 0.42% on VSS (run r32). A row in a channel of the macro block takes its supply from the
+drops 0.36% on VDD and 0.42% on VSS (run r34). A row in a channel of the macro block takes its supply from the
 channel's one VDD strap pair on M5, so each macro clock pin's buffer is moved under that strap after the
 partition's ECO round, with only its own nets routed again. At the pin, 3 um along the rails from it, the buffer
 and the read data registers beside it dropped 0.54% (run r31a). Moved in the clock tree stage instead, the
 buffers changed the partition's port timing by up to 30 ps and the top did not route (run r31).
 
 The block draws 912 mW at the workload's full load, 887 mW of it in the eight partitions, and all of it
-through the top's grid (run r32). Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
+through the top's grid (run r34). Sign-off reads M7 to M9 at 0.4 ohm a square, so above the partitions the grid is as dense as
 routing and the deck allow: M7 straps every 5.33 um for each rail, M8 straps 1.5 um wide every 5 um, and a
 column of three 2 um M9 straps under each column of bumps. Each bump feeds the straps under its 16 um pad. On
 the earlier grid (M7 every 10.8 um, M8 every 20 um, one M9 strap) the top dropped 8.83% on VDD and 14.16% on
@@ -370,10 +375,10 @@ straps and bumps fell differently on each column, and the same partition read 8.
 The sign-off command's ir check draws each partition's current at one node of each of its M6 straps, on the
 line through the partition's centre, and the current runs on the partition's own M6 to the top's nearest M7
 strap of its rail. On the aligned grid every partition reads about the same, and the top drops 2.26% on VDD
-and 2.27% on VSS (run r32). With the partition's own drop the two levels add up to 2.62% on VDD and 2.69% on
+and 2.27% on VSS (run r34). With the partition's own drop the two levels add up to 2.62% on VDD and 2.69% on
 VSS. The project's own check ``make ir_spread`` puts each partition cell's and macro's power on the partition
 straps above it instead and solves the same grid with the same bumps. It reads 0.70% on VDD and 0.62% on VSS,
-and 1.06% and 1.04% with the partition's own drop (run r32).
+and 1.06% and 1.04% with the partition's own drop (run r34).
 
 Timing budget
 -------------

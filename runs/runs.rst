@@ -86,6 +86,12 @@ r31   0c96ac8  bag_top       route          n/a       n/a        n/a         0  
 r32a  n/a      bag_port      ECO            -0.3      0          +9.4        n/a         0      n/a
 r32   7a8abd7  bag_port      sign-off       +5.9      0          +8.9        0           0      5,015 (56.8%)
 r32   7a8abd7  bag_top       sign-off       +7.8      0          +5.9        0           0      4,683 (66.5%)
+r33a  n/a      bag_top       ECO            +6.6      0          +8.2        0           0      n/a
+r33b  n/a      bag_top       ECO            +4.8      0          +8.1        0           0      n/a
+r33   f4e652b  bag_port      sign-off       +5.9      0          +8.9        0           0      5,015 (56.8%)
+r33   f4e652b  bag_top       sign-off       +4.9      0          +6.1        0           0      4,683 (66.5%)
+r34   ef81c76  bag_port      sign-off       +5.9      0          +8.9        0           0      5,015 (56.8%)
+r34   ef81c76  bag_top       sign-off       +4.9      0          +6.1        0           0      4,683 (66.5%)
 ===== ======== ============= ============== ========= ========== =========== =========== ====== ============
 
 r10 to r17 have one record, "r10 to r17: closing both levels". r16 is ``make signoff`` from a clean checkout,
@@ -134,6 +140,12 @@ stage with ``0c96ac8`` and from its ECO stage with ``7a8abd7``, with the layout 
 round. r31 and r32 are ``make signoff`` from a clean
 checkout of the commit shown; r31's top stopped at its route stage with the router's violations shown, and r32 is
 release 1.6.
+
+r33a, r33b, r33 and r34 have one record, "r33: via cuts of the top beside the partition's". r33a is the
+layouts of ``d6a0157`` built again, and r33b the top built again from its floorplan on the partition's abstract
+with its cuts, the contents of ``f4e652b``; their figures are the layout tool's own after the ECO round. r33 and
+r34 are ``make signoff`` from a clean checkout of the commit shown; r33's hand-off check failed on a GDS streamed
+again after sign-off, and r34 is release 1.7.
 
 r01 and r02 are at ``NUM_DEST`` = 8, r04 and r05 at 10, and r05's record covers both. r03 used stand-in views of the partition; r05 used the
 views written from r04's placed partition.

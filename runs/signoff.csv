@@ -28,16 +28,16 @@ bag_top,bench_sustained_gbps,458.9
 bag_top,bench_sustained_own_slot_gbps,398.3
 bag_top,bench_workload_from_ns,58201
 bag_top,bench_workload_to_ns,60384
-bag_top,cell_area_um2,4683.46
+bag_top,cell_area_um2,4683.18
 bag_top,core_area_um2,218433
 bag_top,die_area_um2,220581
 bag_top,excepted_endpoints,9196
 bag_top,exceptions,15
-bag_top,hold_slack_ns,0.005934
-bag_top,max_delays_ns,21.9663
+bag_top,hold_slack_ns,0.00612
+bag_top,max_delays_ns,21.9758
 bag_top,period_ns,0.94118
-bag_top,power_mw,912.209
-bag_top,setup_slack_ns,0.007801
+bag_top,power_mw,912.279
+bag_top,setup_slack_ns,0.0049
 bag_top,synth_cells,15099
 bag_top,timed_endpoints,40324
-bag_top,wire_length_um,1.42839e+06
+bag_top,wire_length_um,1.43275e+06

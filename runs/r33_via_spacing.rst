@@ -67,6 +67,9 @@ sign-off and own checks::
     V4: 751966 cuts, 275852 neighbouring pairs measured, 0 facing closer than 33 nm, 0 corners closer than 33 nm, 0 touching or overlapping, 0 not rectangular
     via spacing: pass
 
+Both release runs (``signoff run --release``) on r34's outputs, in its checkout with its figures recorded, gave
+SIGNOFF PASS: the partition with 29 checks passed and the top with 30.
+
 =============================== ====================== ====================== ======================
 Figure                          r33a (``d6a0157``)     r33b                   r34 (``ef81c76``)
 =============================== ====================== ====================== ======================
